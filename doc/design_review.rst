@@ -1,0 +1,232 @@
+.. ============================================================================
+.. design_review.rst : findings of the plan review and their cover
+.. ============================================================================
+
+==============================
+samaipata-l2p design review
+==============================
+
+1 Findings
+==========
+
+The plan was reviewed against the block implementation specification before
+any design work, in three readings that worked concrete cases through it:
+ordinary operation, limits with errors and mode changes, and budgets. Only
+faults that could be shown with a failing case were kept. The table gives
+each finding, its severity, the fix made to the plan or the reason for none,
+and the bench run or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Updates of LBAs 0x2000 and 0x2001 in back-to-back beats share word 0.
+       The second reads the word before the first has written it back, so
+       the first update is lost, and a lookup of 0x2000 one cycle after its
+       update returns the old PPA.
+     - serious
+     - An update holds its slot and word from its read until its write is
+       issued, and every request to that word waits in stage 1.
+     - updates: U(2k), U(2k+1), L(2k), L(2k+1) back to back, resident and
+       after a miss, then an eviction whose frame carries both new PPAs.
+   * - R2
+     - Sixteen opens to one segment take the 4-bit pin count from 15 to 0.
+       The slot becomes a victim while 16 journal entries are open, and the
+       later closes leave another slot pinned for good.
+     - serious
+     - An open that would take a count past 15 is refused like one past the
+       24-slot limit. A close to a count of 0, or to a segment that is not
+       resident, is a protocol error and changes nothing.
+     - updates: 16 and then 17 opens to one segment, then misses to 40
+       other segments. The 16th open is refused, and the segment stays
+       resident until its last close. Message model, pin invariant.
+   * - R3
+     - Lookups of LBAs 0x1000, 0x1008, 0x1010 and 0x1018 in one beat need one
+       bank, so the last lane leaves at edge 9, and about 43% of random beats
+       meet some conflict. A latency figure taken over every hit fails on
+       ordinary traffic.
+     - serious
+     - Hit latency is counted for hits that wait for no bank and no stall,
+       the condition of the throughput figure, and the bound with conflicts
+       is stated on its own.
+     - workload (hit_latency_cycles over such hits), conflicts (the four
+       LBAs above against the bound).
+   * - R4
+     - Four lookups fill all 160 bits of cmd_data, and cmd_type has one
+       spare code. A beat of fewer than four lookups would need dummy
+       lookups, which allocate entries, train trackers and produce
+       responses.
+     - serious
+     - cmd_lane_valid[3:0] marks the lanes in use.
+     - config: masks 0001, 0101 and 1110 give responses for the valid lanes
+       only, with their tags, and no entry or tracker update for the others.
+   * - R5
+     - The 48,000 tracker cells at 18 um² need 0.87 mm², while a band M of
+       320 um offers 0.78 mm², 112% before the clock trunk, and bands B1 and
+       B2 are less than 20% used.
+     - serious
+     - The bands are resized to about 230, 520 and 230 um. Above 32
+       trackers the detector also takes the west ends of B1 and B2.
+     - Placement run, region utilization report, with band M at or below
+       about 70%.
+   * - R6
+     - With four fetches out, fill_rst_n aborts all four entries. A
+       dispatcher that still serves the other three returns a good frame,
+       which is matched by order to a new fetch and installed as the wrong
+       segment.
+     - serious
+     - The flash side drops every fetch issued before the release of
+       fill_rst_n, and the CRC-32 covers the segment number, so a frame
+       matched to the wrong fetch fails its check and is never installed.
+     - fills and fill_reset: four fetches out, fill_rst_n at beat 100 of the
+       first frame, a PHY model that still returns the other frames, then a
+       miss to a new segment. No lookup may return another segment's PPA.
+       Message model, with the reset as an event.
+   * - R7
+     - Clearing the write-back pointers at core_rst_n in beat 100 of a frame
+       leaves the beat-counting PHY 100 beats off, so every later frame
+       fails its CRC while the core goes on reusing the slots.
+     - serious
+     - core_rst_n leaves the pointers of both rings alone, and committed
+       frames are still sent. Only the reset of the PHY-side domain moves a
+       ring's pointers, and it re-aligns them on both sides.
+     - core_reset: core_rst_n at its minimum length in beats 0, 1, 100 and
+       257 of a frame, then two evictions, which a PHY model that counts
+       beats and checks the CRC must accept.
+   * - R8
+     - Every flop is a scan flop, so shifting a 0 through a reset
+       synchronizer's second flop resets its whole domain in the middle of
+       the shift.
+     - serious
+     - In shift mode each reset synchronizer's output follows its pin,
+       which the tester holds inactive.
+     - Scan shift simulation through every chain with all-zero, all-one and
+       alternating patterns, asserting that no reset is active while
+       scan_mode is 1.
+   * - R9
+     - At the slow corner data lags a plainly buffered wb_clk_out by about
+       0.28 to 0.41 ns, against the 0.20 ns that the 0.30 ns setup
+       uncertainty leaves, and 34 loads cannot share one leaf under the
+       fanout limit of 8.
+     - serious
+     - wb_clk_out passes a delay cell matched to the registers'
+       clock-to-output, from the same driver, whose leaves carry at most 8
+       loads. The window is budgeted as −0.45 to +0.20 ns.
+     - Sign-off output checks of wb_data and wb_valid against wb_clk_out at
+       both corners, the fanout check, and the write-back skew report per
+       lane at both corners.
+   * - R10
+     - A ceiling of 210,000 planned cells lets the size check pass up to
+       315,000 cells, above the 150,000 that the sign-off run fits at
+       130 nm.
+     - serious
+     - None to the limit. It stays at twice the estimate because synthesis
+       settings alone move the count by half. The estimate of 105,000 is
+       held by setting NUM_STREAMS at the first synthesis, below its range
+       if synthesis gives more than sign-off fits, as the block
+       implementation specification allows.
+     - First synthesis record in runs/, with the cell count and NUM_STREAMS
+       chosen against 105,000.
+   * - R11
+     - A prefetch candidate must be checked against the tags and in-flight
+       entries, or a resident segment gets a second slot. Taking a lane for
+       it costs one beat per segment, leaving about 3,937 lookups in 1,000
+       cycles.
+     - minor
+     - The candidate is matched in stage 1 as a fifth lane and allocates
+       only in a cycle with no demand allocation.
+     - prefetch: sequential hits over resident segments with prefetch on
+       measure hit_lookups_per_kcycle, with an assertion that no segment is
+       held in two slots. The stage 1 paths of the placement run.
+
+The other budgets were recomputed and close. They include the outline, the
+SRAM read paths, the port budgets counted from the mean clock arrival, the
+tag-match cycle, the band routing capacity, the fill capture window, the
+bank map and its row range, the (64,57) code, and the fill and write-back
+rates against the 512-word rings. Their derivations are in the design
+specification.
+
+
+2 Resets and fetch order
+========================
+
+A second reading of the plan followed each reset and each fetch through the
+rings and the in-flight table. It found the cases below, all of which the
+design now handles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12
+     - A dirty segment's frame is committed in the write-back ring when
+       core_rst_n clears the tags. A lookup of that segment right after the
+       release misses and fetches it while the frame is still waiting to
+       leave, so the flash side returns the PPAs from before the updates.
+     - serious
+     - After a core reset no fetch is issued until the write-back ring has
+       been seen empty.
+     - core_reset
+   * - R13
+     - wb_rst_n drops the frame of a victim while an in-flight entry waits
+       for its slot. Made resident and dirty again, the victim is either
+       overwritten by the entry's fill or evicted a second time while the
+       entry still holds the slot.
+     - serious
+     - The dropped eviction jobs return to queued, and their frames are
+       written again from their intact slots. The waiting entries keep
+       waiting.
+     - wb_reset
+   * - R14
+     - core_rst_n arrives in beat 100 of a fill frame. The reset clears the
+       fill reader, the PHY sends the remaining 157 beats, and the reader
+       takes them as the start of the next fill, so that fill and every one
+       after it are out of step and fail their CRC.
+     - serious
+     - The PHY finishes a frame that it has begun. The fill reader keeps its
+       beat count through core_rst_n and discards the rest of that frame,
+       and no fetch is issued until it has ended.
+     - core_reset. Message model, fill reader in step.
+   * - R15
+     - A miss issues its fetch while fill_rst_n is asserted, before the core
+       side has seen it. The flash side may or may not serve that fetch,
+       while the core side keeps it in its fetch order, so later frames are
+       matched to the wrong fetches.
+     - serious
+     - The fetch queue and the fetch-order FIFO are emptied at fill_rst_n,
+       no fetch is issued while the core side sees it, and the flash side
+       drops every fetch issued before the release.
+     - fill_reset. Message model, fill reader in step.
+   * - R16
+     - An asynchronous assertion of core_rst_n reaches some core_clk flops
+       before a clock edge and others after it, so state meant to survive
+       the reset, such as the fill reader's beat count and the committed
+       pointer, can be left half updated, and a pointer cleared on one side
+       makes its Gray code jump.
+     - serious
+     - Every reset is synchronized on assertion and release in each domain,
+       so surviving state changes only on clock edges. The core side
+       re-aligns its ring pointers instead of clearing them, so no Gray
+       pointer jumps while the other side uses it.
+     - all_resets, and the timing of the reset paths as ordinary
+       synchronous paths.
+   * - R17
+     - A miss that takes a dirty victim has its fetch issued at allocation,
+       so a fast PHY returns the fill while the victim is still being read
+       out, and the fill overwrites words that have not yet been written
+       back.
+     - serious
+     - A fetch is issued only once its slot is free, which for a dirty
+       victim is after its frame has left the write-back port.
+     - workload, fills

@@ -1,0 +1,804 @@
+.. ============================================================================
+.. specification.rst : design specification of samaipata-l2p
+.. ============================================================================
+
+========================================
+samaipata-l2p design specification
+========================================
+
+1 Design
+========
+
+Samaipata-l2p is the logical-to-physical map prefetch engine of a DRAM-less
+SSD controller. It translates logical block addresses (LBA) into physical
+page addresses (PPA) from a cache of 48 map segments of 256 PPAs, held in
+twelve single-port SRAM banks. Hits are answered four per core_clk cycle.
+Misses merge onto segment fills that are already in flight, the segments
+ahead of sequential runs are prefetched, and dirty segments are written back
+to flash. Fills arrive from the flash PHY on a source-synchronous port with a
+CRC-32 trailer, and dirty segments leave on a second source-synchronous port
+with a forwarded clock.
+
+The block is one flat level with the top module l2p_top, in IHP SG13G2 at
+130 MHz. It is signed off at the slow corner (1.08 V, 125 C) with 5% OCV,
+and for hold at the fast corner as well. The ports, registers and frame
+formats are given in the interface specification, and the obligations of
+the neighbouring blocks in the integration notes.
+
+A lookup enters at the command port on the west edge. Stage 1 in the west
+region matches it against the tags and the in-flight fills, stage 2 sends
+its address east along a band to its bank, and the read data travels east
+along the same band to the decoders and the dispatcher port on the east
+edge. Fills enter at the east edge, cross into core_clk through the fill
+buffer and are written into the banks. Evictions are read from the banks and
+leave through the write-back buffer at the east edge. Lookups flow west to
+east and fills east to west, so no signal needs to cross a strip of SRAMs.
+
+The block contains the units below. The cell counts are estimates, to be
+replaced by the figures of the first synthesis.
+
+=========================== ============================================ ============================================== ==========
+Unit                        Modules                                      Content                                        Cells
+=========================== ============================================ ============================================== ==========
+Command port                l2p_cmd_port                                 port register, two-entry skid buffer           3,000
+Segment tag array           l2p_tag_array                                48 tags, five-way match                        15,000
+In-flight miss table        l2p_request_ctrl, l2p_miss_table,            stage 1, 16 entries, 64-entry replay queue,    10,000
+                            l2p_replay_queue, l2p_hold_table, l2p_fifo   hold table, fetch issue
+Sequential-run detector     l2p_stream_detect, l2p_stream_tracker        NUM_STREAMS trackers, candidate register       48,000
+Map cache                   l2p_map_cache, l2p_map_bank,                 bank arbiter, crossbar, 12 banks, SEC-DED,     17,000
+                            l2p_secded_encode, l2p_secded_decode         update read-modify-write
+Fill and write-back engine  l2p_fill_engine, l2p_wb_engine, l2p_crc32,   capture, CRC-32, two rings, Gray pointers      7,000
+                            l2p_ptr_sync
+Dispatcher port, registers  l2p_disp_port, l2p_config                    output registers, configuration, counters      5,000
+Total                                                                                                                   105,000
+=========================== ============================================ ============================================== ==========
+
+NUM_STREAMS is the sizing parameter. It is planned at 32, at about 1,500
+cells per tracker, and is set within 8 to 40 at the first synthesis so that
+the total stays near 105,000 cells. SRAMs, clock gates, clock muxes, the
+forwarded clock and synchronizers are reached only through the wrappers
+l2p_sram_sp, l2p_sram_tp, l2p_clock_gate, l2p_clock_mux, l2p_clock_out,
+l2p_sync and l2p_reset_sync.
+
+
+2 Clocks and modes
+==================
+
+Four clocks enter the block and one leaves it. Their periods and
+uncertainties are those of the block implementation specification.
+
+=========== ========= ================== ============================== =========================
+Clock       Period    Setup / hold unc.  Source                         Tree target
+=========== ========= ================== ============================== =========================
+core_clk    7.692 ns  0.231 / 0.050 ns   chip clock generator           insertion 3.0 ns, skew 0.6 ns
+fill_clk    10.0 ns   0.300 / 0.050 ns   flash PHY, with the fill data  insertion 2.7 ns
+wb_ref_clk  10.0 ns   0.300 / 0.050 ns   flash PHY                      none stated
+wb_clk_out  10.0 ns   0.300 / 0.050 ns   wb_ref_clk, forwarded          data within 0.5 ns at the pins
+scan_clk    40.0 ns   1.200 / 0.050 ns   tester, shift mode only        none stated
+=========== ========= ================== ============================== =========================
+
+Each of the three domains (core, fill and write-back) has a clock mux
+(l2p_clock_mux) at its root, which selects scan_clk when scan_mode is 1. The
+lane pipeline registers and each bank's SRAM clock and read capture
+registers are gated by l2p_clock_gate (sg13g2_slgcp_1), whose test enable is
+scan_en. wb_clk_out is the root clock of the write-back domain through
+l2p_clock_out (sg13g2_dlygate4sd2_1). The 33 fill capture flops (fill_data
+and fill_valid) are clocked on the falling edge of the fill root clock.
+fill_clk and wb_ref_clk run continuously, resets included.
+
+Domains cross only through the two ring buffers and their Gray-coded
+pointers, and through the reset synchronizers. Each pointer bit passes a
+two-flop l2p_sync.
+
+The two modes are func and shift. In func, scan_mode and scan_en are 0. In
+shift both are 1, all three domains run on scan_clk, the reset synchronizer
+outputs follow their pins (held inactive by the tester), the clock gates are
+open and the MEN inputs of the SRAMs are held low, so that shifting cannot write an
+array.
+
+
+3 Pipeline
+==========
+
+3.1 Stages
+----------
+
+A hit passes the stages below, counted in core_clk edges from the command
+port register.
+
+==== ==================================================================== ===========================
+Edge Stage                                                                Place
+==== ==================================================================== ===========================
+0    command port register, two-entry skid buffer behind it               west edge
+1    tag and in-flight match of four lanes and the prefetch candidate,    west region
+     merge, one allocation, one replay enqueue, pins, same-word hold,
+     configuration access, stage-1 register
+2    bank arbitration and address crossbar, sampled by the SRAMs          west region to the banks
+3    SRAM read data captured beside each bank                             bands B1 and B2
+4    band pre-mux, east-bound wire, lane mux                              bands to the east region
+5    SEC-DED decode, PPA select, status                                   east region
+6    dispatcher port register                                             east edge
+==== ==================================================================== ===========================
+
+The hit latency is therefore 6 cycles against the limit of 8. The two spare
+cycles are kept for wire pipelining, should placement need a register on
+the path of about 2.5 mm between the west region and the banks at the east
+end of the strips, or on the way back.
+
+3.2 Stalls and arbitration
+--------------------------
+
+Stage 1 processes the lanes of a beat in lane order. The first lane that
+cannot complete in a cycle stops itself and all later lanes, and these stay
+in stage 1 for the next cycle. The beat leaves the skid buffer only when its
+last lane has completed. A lane cannot complete when it needs an allocation
+and one has already been made in the cycle or no entry is free, when it
+needs a replay enqueue and one has already been made or the queue is full,
+when its slot and word are held by an update, when it is an open and the
+hold table is full, or when the stage-1 register cannot be loaded.
+
+A bank serves one access per cycle, in the order of priority below.
+
+1. update write (read-modify-write)
+2. fill write
+3. write-back read
+4. lookup lanes 0 to 3, in lane order
+
+A lane whose bank is taken by a higher priority access, or by an earlier
+lane that needs a different row, waits in the stage-1 register, and stage 1
+holds until all lanes of that register have been granted. Lanes that read
+the same row of a bank share the access. Four lanes on one bank are served
+in four cycles, so the last of them is answered 3 cycles late, at edge 9.
+The fill engine presents at most one write every two cycles, and a fill
+write that meets an update write waits one cycle in a one-entry buffer of
+the map cache.
+
+3.3 Replay
+----------
+
+When the in-flight entry of the request at the head of the replay queue has
+reached a final phase, that request is issued into stage 1 in place of a new
+beat, as a beat of one lane on its original lane. Replays take priority over
+new beats. A replayed request is matched again. It hits when its fill was
+installed, and is answered with the entry's error code, without a bank
+access, when the fill failed.
+
+
+4 Map cache
+===========
+
+4.1 Cache word
+--------------
+
+A segment of 256 PPAs occupies 128 cache words. A word holds two PPAs and
+one spare bit, protected by a (64,57) SEC-DED code, in the layout below.
+
+============ =====================================
+Data bits    Content
+============ =====================================
+27 : 0       PPA of the even LBA (LBA[0] = 0)
+55 : 28      PPA of the odd LBA (LBA[0] = 1)
+56           spare, written as 0
+============ =====================================
+
+The code is an extended Hamming code. Codeword positions 1 to 63 hold a
+Hamming (63,57) code with check bits at positions 1, 2, 4, 8, 16 and 32 and
+data bits d0 to d56 at the other positions in ascending order. Position 0
+holds the overall parity, even over all 64 bits, and SRAM bit i holds
+codeword position i. A word with a zero syndrome and correct parity is
+clean. A word with wrong parity has a single error at the syndrome position
+(position 0 when the syndrome is zero), which is corrected. A non-zero
+syndrome with correct parity is a double error and cannot be corrected.
+
+4.2 Bank map
+------------
+
+The twelve banks are RM_IHPSG13_1P_512x64_c2_bm_bist macros. The 48 slots
+form three groups of sixteen, and the four banks of a group interleave the
+words of a segment by word[1:0], so that four consecutive LBAs never
+conflict. For slot s and word w = LBA[7:1]:
+
+- bank = 4 × (s mod 3) + w[1:0]
+- row = 32 × (s div 3) + w[6:2]
+
+Each bank holds 16 slots of 32 rows, so the rows run from 0 to 511. Strip
+S(k+1) holds the banks k, 4 + k and 8 + k, which serve word[1:0] = k, so
+four consecutive LBAs spread over all four strips. Band B1 carries the words
+with word[1:0] of 0 and 1, and band B2 those of 2 and 3. As an
+example, LBA offset 0x37 in slot 5 is word 27, in bank 4 × 2 + 3 = 11 and row
+32 × 1 + 6 = 38, and it takes the upper half of the word.
+
+4.3 SRAM read path
+------------------
+
+An SRAM read at 130 MHz takes one cycle, with 6.4 to 6.7 ns of
+clock-to-output at the slow corner. The read data is registered by flops
+within about 30 um of the DOUT pins, with no logic in between, and the
+macro's clock pin must not arrive later than those flops. A bank's SRAM
+clock and its capture registers each have their own clock gate of the same
+cell. A_DLY is tied to 1, and the BIST ports are tied off. The margin of
+this path is derived in section 12.
+
+
+5 Tags, fills and replay
+========================
+
+5.1 Slots and entries
+---------------------
+
+A slot holds a segment number (LBA[31:8]), a state, a dirty bit, a 4-bit
+pin count, an age for the victim choice and a held bit, which marks a slot
+reserved by an in-flight entry. The states are FREE, RESERVED, VALID and
+EVICTING, and only a VALID slot is resident and can match.
+
+An in-flight entry holds its segment, its phase, its slot, a count of
+waiting requests and flags for prefetch and fetch issued. Its phases run in
+this order:
+
+1. WAIT_VICTIM
+2. WAIT_EVICT, only when the victim was dirty
+3. WAIT_FETCH
+4. FETCHED
+5. INSTALLED, FAILED_CRC or FAILED_ABORT (final)
+
+An entry is freed when its phase is final and no request waits on it. The
+sizes are 48 slots, 16 entries, 64 replay queue places, 8 hold places,
+2 eviction jobs and a 16-deep fetch-order FIFO.
+
+5.2 Stage 1 decision
+--------------------
+
+Each lookup or update lane with segment S is decided in this order.
+
+1. If S matches a valid in-flight entry, a replay of that entry hits its
+   slot when the entry was installed, and is answered with code 1 or 2 when
+   it failed. A new request, a close included, joins the replay queue with
+   the entry and adds one to its waiters.
+2. If S matches a resident slot, a lookup reads the bank. An open is refused
+   with code 3 when the pin count is 15, or when it is 0 and 24 slots are
+   pinned. Otherwise the pin count goes up, the slot becomes dirty, the slot
+   and word are held and the bank is read, changed and written. A close to a
+   count of 0 is a protocol error, and otherwise it lowers the count.
+3. Otherwise the lane misses. A close is then a protocol error and nothing
+   is queued. A lookup or open allocates an entry for S, or merges onto the
+   entry allocated by an earlier lane in the same cycle, and is queued.
+
+Lanes of one beat to the same segment are compared with each other, and the
+table updates made at an edge are seen by the next cycle's match, so a miss
+in the following beat merges.
+
+The prefetch candidate is matched like a fifth lane. It allocates an entry,
+with no waiters, only when it matches neither a tag nor an entry, at least
+four entries are free, no demand allocation takes place in the cycle and
+stage 1 is not held. Otherwise it is dropped.
+
+5.3 Victims and fetches
+-----------------------
+
+Victims are chosen for one entry at a time, in allocation order. A free slot
+is taken first. Otherwise the least recently used clean slot that is
+unpinned, not held and not evicting is taken, and failing that, for demand
+entries only, the least recently used dirty slot of the same kind. Prefetch
+entries take only free or clean victims. A prefetch entry that finds only
+dirty victims is dropped once no request waits on it, so that it never
+blocks the entries allocated after it. A clean victim is reassigned at once
+(RESERVED). A dirty victim becomes EVICTING when the
+write-back engine accepts its job, and the entry waits until the frame has
+left the write-back port.
+
+At most one fetch is issued per cycle, in order of readiness. An entry in
+WAIT_FETCH issues its fetch only when all of the following hold.
+
+a. Its slot is reserved and free, so any eviction from it has finished.
+b. No eviction of the same segment is outstanding.
+c. The core side does not see fill_rst_n asserted.
+d. Since the last core reset the write-back ring has been seen empty, so
+   every frame committed before the reset has left.
+e. The fill reader is not inside a frame that it is discarding after a core
+   reset, and the 8 core_clk cycles after the core reset have passed.
+
+Issued fetches are recorded in the fetch-order FIFO, and each fill frame is
+matched to its head. At the trailer a fill with a good CRC makes its slot
+VALID with segment S, clean and unpinned, and the entry INSTALLED. A fill
+with a bad CRC frees the slot and marks the entry FAILED_CRC.
+
+The RTL asserts that no two VALID slots hold one segment, that pin counts
+stay within 0 to 15, that at most 24 slots are pinned and that every entry's
+slot is held.
+
+
+6 Ordering and replay rules
+===========================
+
+These rules are the protocol of the block, and they are model-checked as
+described at the end of this section.
+
+1. Requests take effect in port order for any one LBA, and lanes of one beat
+   in lane order.
+2. A lookup or update that misses allocates an in-flight entry, or merges
+   onto the entry of its segment, including one allocated by an earlier lane
+   of the same beat or by the beat of the previous cycle. It then waits in
+   the replay queue.
+3. While a segment has requests in the replay queue, every later request to
+   it joins the queue behind them, even after its fill has been installed.
+4. An update holds its slot and word from its read until its write is
+   issued, and any request to that slot and word waits in stage 1, so
+   that no access reads the old word.
+5. A victim is a valid slot that is unpinned, not held by an entry and not
+   evicting. A dirty victim's slot is reused, and its segment fetched again,
+   only after its frame has left the write-back port, which the core side
+   learns from the write-back ring's Gray read pointer.
+6. An open that would pin more than 24 slots, or take a pin count past 15,
+   is refused and not queued. With at most 24 slots pinned and 16 held by
+   entries, at least 8 slots stay evictable, so a port stall never waits on
+   a close queued behind it.
+7. A prefetch allocates only while at least four entries are free, only in
+   a cycle with no demand allocation, and takes only a clean or free victim.
+   It is dropped rather than wait for a dirty one.
+8. A fill with a bad CRC is not installed, and its waiters are answered with
+   code 1. A fill beat with no fetch outstanding is discarded and counted.
+9. A fetch is issued only once its slot is free, which for a dirty victim is
+   after its frame has left the write-back port, and only under the
+   conditions of section 5.3.
+
+The message model checks these rules with each request, fetch, fill frame,
+frame departure and reset as an event, and treats a message that a state
+does not expect as an error. It runs at 4 segments, 3 slots, 2 in-flight
+entries, 2 replay places, a pin limit of 2 on one slot, frames of two beats
+and a flash-side queue of 4 fetches, the smallest size at which fills,
+evictions and resets collide. It checks the following properties.
+
+- No segment is held in two slots, and no slot belongs to two entries.
+- Pins lie only on valid slots and within the limit, and every reserved or
+  evicting slot is held by an entry.
+- The waiter count of each entry matches its requests in the replay queue.
+- The flash side never receives an old copy of a segment.
+- The fill reader stays in step with the frames.
+- Every request is answered and every entry is freed.
+
+The model explores 681,926 states in about 45 s on four threads and finds no
+error. Four rules had to be decided while it was written. Each is kept in
+the design, and the table gives what the model finds without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Rule
+     - Without it
+   * - A frame that starts after a core reset with no fetch outstanding is
+       discarded whole.
+     - A frame begun just before core_rst_n has its first beat read after
+       the reset and dropped alone, and the next fetch takes the rest of the
+       frame as its own.
+   * - After a core reset no fetch is issued until the fill path has settled.
+     - A fetch issued at once is matched to the old frame still in the ring.
+   * - The flash side drops the fetches issued while fill_rst_n is low.
+     - Such a fetch is served after the release, and its frame is taken by a
+       later fetch.
+   * - A prefetch entry with no waiters that finds only dirty victims is
+       dropped.
+     - No error at this size. The rule is kept so that a prefetch can never
+       hold up the demand entries behind it.
+
+The model leaves out the PPA values of single LBAs (it tracks only whether
+each copy of a segment is the latest), the stage-1 pipeline with its lane
+order, holds and bank arbitration, the length of frames and the depth of
+the rings. These are covered by the testbench runs updates, conflicts and
+core_reset and by the assertions in the RTL.
+
+
+7 Sequential-run detector
+=========================
+
+The detector holds NUM_STREAMS trackers in band M, each with a valid bit, a
+next LBA, a 2-bit hit count and the segment last prefetched. The rules that
+it follows are port-visible and are given in the interface specification,
+section 6. The lanes that train the trackers are registered before they are
+matched, so training takes effect one cycle after stage 1. The candidate is
+registered and presented to stage 1 for one cycle, and a CONTROL write that
+clears the enable also stops a candidate already in the register.
+
+
+8 Ring buffers
+==============
+
+8.1 Fill ring
+-------------
+
+The fill ring is a RM_IHPSG13_2P_512x32_c2_bm_bist macro used as a 512-word
+ring. Port B is written on fill_clk, after the falling-edge capture and one
+rising-edge register, and port A is read on core_clk. The pointers are 10
+bits wide, the wrap bit included, and cross in Gray code. Nothing stops the
+writer, so the core side reads one word in every core_clk cycle in which the
+ring holds data, and 130 MHz of drain against at most 100 MHz of arrival is
+the only flow control. A write reaches the reader after one fill_clk cycle
+and two or three core_clk cycles, about 33 ns, and the reader pauses for
+four cycles after each trailer until the next fetch is at the head of the
+fetch-order FIFO. In normal operation the ring therefore holds fewer than
+ten words.
+
+The depth is set by the frame rather than by the rate. A frame of 257 words
+fits with 255 to spare, so the frame that the PHY finishes after core_rst_n
+fits even if no word is read during the reset.
+
+The fill reader pairs the PPAs of each two beats into one cache word,
+computes the CRC-32 as the words pass and writes each cache word into the
+slot of the fetch at the head of the fetch-order FIFO. At the trailer it
+reports the CRC result, and the entry is installed or failed.
+
+8.2 Write-back ring
+-------------------
+
+The write-back ring is the same macro in the other direction. Port A is
+written on core_clk with frames read from the banks, and port B is read on
+wb_ref_clk. The core side publishes a committed pointer, which advances once
+per complete frame, and the write-back side sends a frame only when all of
+it lies behind that pointer. Its Gray read pointer returns to the core side,
+where it ends each eviction job.
+
+Two frames of 258 words take 516 words, four more than the ring. The ring
+therefore holds one committed frame and 254 words of the next, and the
+writer waits on the synchronized read pointer for the rest, which the frame
+being sent frees at one word every 10 ns. At most two frames are committed
+at a time, matching the two eviction jobs. A frame takes 2.58 us at the
+port.
+
+8.3 Pointer alignment
+---------------------
+
+core_rst_n moves no ring pointer except the core write pointer of the
+write-back ring, which returns to the committed pointer and so abandons a
+partly written frame. Each PHY-side reset clears its own domain's pointer,
+and the core side re-aligns its pointers to it instead of clearing them. A
+Gray pointer therefore changes by more than one bit only while the other
+side is not using it.
+
+- Fill ring: fill_rst_n clears the write pointer in the fill domain. The core
+  read pointer follows the synchronized write pointer while the core copy of
+  the reset is asserted and for four core_clk cycles after it, which empties
+  the ring.
+- Write-back ring: wb_rst_n clears the read pointer and the frame beat count
+  in the write-back domain, which then waits 8 wb_ref_clk cycles before it
+  trusts the committed pointer again. The core write and committed pointers
+  follow the synchronized read pointer while the core copy of the reset is
+  asserted and for four core_clk cycles after it.
+
+
+9 Resets
+========
+
+9.1 Synchronization
+-------------------
+
+Each reset pin passes an l2p_reset_sync, two flops with no asynchronous
+clear, in every domain that it reaches. Its output is a synchronous
+active-high reset, so a domain enters and leaves reset only on its own clock
+edges, and all clocks run during reset. There are five copies: core_reset,
+fill_reset_core and wb_reset_core in the core domain, fill_reset_fill in the
+fill domain and wb_reset_wb in the write-back domain. A domain's flops are
+cleared at the third edge after the pin falls, and work again from the third
+edge after it rises. In shift mode the output follows the pin instead of the
+flops.
+
+9.2 Effect of each reset
+------------------------
+
+Each reset alone clears and keeps the state below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - core_rst_n
+     - command port, stage 1, every slot (FREE), the in-flight table, replay
+       queue and hold table, the trackers, the map cache pipeline, the
+       dispatcher registers, the configuration registers and counters, the
+       eviction jobs and the partly written write-back frame
+     - the fill ring pointers, the fill reader's beat count, the write-back
+       ring's committed pointer and read side, so committed frames are still
+       sent
+   * - fill_rst_n
+     - the fill capture and write side, and on the core side the fill
+       reader, the fetch-order FIFO and the fetch queue. Every entry whose
+       fetch was issued becomes FAILED_ABORT and its slot is freed.
+     - everything else. Entries not yet fetched fetch after the release.
+   * - wb_rst_n
+     - the write-back side's frame in progress, and on the core side the
+       ring writer. Every eviction job returns to queued, and its frame is
+       written again from its intact slot.
+     - tags, entries and slots. Entries that wait for those evictions keep
+       waiting.
+
+A fill frame under way when core_rst_n falls is read and discarded without
+counting, because the reader keeps reading and keeps its beat count through
+the reset, and no fetch is issued until that frame has ended. A frame that
+starts while the core side is in reset or in the 8 core_clk cycles after it
+is discarded in the same way, because the first beat of a frame begun just
+before the fall can take longer than the reset to cross. The dispatcher is reset with
+core_rst_n, so no frame is returned for a fetch issued before the reset that
+had not begun.
+
+9.3 Minimum lengths
+-------------------
+
+A pulse of four cycles of a domain's clock is sampled low by at least three
+edges, even when the edges at both ends resolve against it, so each flop of
+the domain sees the reset at several edges. That gives 4 core_clk cycles for
+core_rst_n, and 4 cycles of its own clock for the PHY-side domain of each
+other reset.
+
+The core copies of fill_rst_n and wb_rst_n need more. The last fetch issued
+before the core side sees fill_rst_n reaches the dispatcher port within four
+core_clk cycles of the fall, and it must reach the flash side before the pin
+rises, so that it is among the fetches dropped. With one cycle for a pin
+that changes close to an edge and one cycle of margin, the reset must last 6
+core_clk cycles (46.2 ns), and wb_rst_n is held to the same length.
+
+The re-alignment of the pointers holds for any pulse of that length. The
+PHY side clears its pointer by the third of its edges after the fall, within
+30 ns, and the cleared value reaches the core side after two core_clk edges,
+with a third kept for a pointer bit that resolves late, so by 53.1 ns. The
+core side follows the pointer until four cycles after it leaves reset, which
+is at least L + 5 × 7.692 ns after the fall for a pulse of length L, so any
+L of 15 ns or more is enough.
+
+=========== ================================== =============
+Reset       Rule                               Minimum
+=========== ================================== =============
+core_rst_n  4 core_clk cycles                  30.8 ns
+fill_rst_n  4 fill_clk and 6 core_clk cycles   46.2 ns
+wb_rst_n    4 wb_ref_clk and 6 core_clk cycles 46.2 ns
+=========== ================================== =============
+
+
+10 Floorplan
+============
+
+10.1 Outline
+------------
+
+The outline is a 2:1 rectangle with its long side east to west, at 62%
+starting utilization. The cell area is measured at the first synthesis, and
+the outline follows from it as below. It is the plan until the outline is
+frozen at RTL freeze.
+
+- core area = (cell area + SRAM area) / 0.62
+- width = √(2 × core area), height = width / 2
+
+The planned figures are listed below.
+
+=============================== ======================================== ================
+Item                            Derivation                               Result
+=============================== ======================================== ================
+cells (estimate)                105,000 × about 18 um²                   1.9 mm²
+single-port SRAM                12 × 784.48 um × 191.34 um               1.80 mm²
+two-port buffers                2 × 685.49 um × 219.77 um                0.30 mm²
+core at 62%                     (1.9 + 1.80 + 0.30) / 0.62               6.46 mm²
+width and height                √(2 × 6.46 mm²), and half of it          3,593 × 1,797 um
+=============================== ======================================== ================
+
+The outline is therefore about 3,600 by 1,800 um, and the flow uses a core of
+3,600 by 1,799.28 um (476 rows of 3.78 um) with a margin of 20.16 um to the
+die edge. Note that each two-port
+buffer takes 0.15 mm², not the 0.12 mm² that the block implementation
+specification estimates. Every ten thousand cells more than planned adds
+about 0.29 mm² of core, or about 80 um of width.
+
+10.2 Strips and bands
+---------------------
+
+The banks form four east-west strips of three macros. A strip is
+3 × 784.48 + 2 × 40 = 2,433 um long, with 40 um channels between its macros,
+and 191 um high. The strips and bands are stacked from south to north as
+below.
+
+======== ================================================= ============= ===========
+Row      Content                                           Height        Orientation
+======== ================================================= ============= ===========
+S1       banks on the south core edge, pins facing north   191 um        MX
+B1       bank interface logic for S1 and S2, lane wiring   about 230 um
+S2       banks, pins facing south                          191 um        R0
+M        core_clk trunk, stream trackers                   about 520 um
+S3       banks, pins facing north                          191 um        MX
+B2       bank interface logic for S3 and S4, lane wiring   about 230 um
+S4       banks on the north core edge, pins facing south   191 um        R0
+======== ================================================= ============= ===========
+
+The four strips take 765 um of the 1,799 um height and leave 1,034 um for the
+bands. Band M is sized by the trackers. Their 48,000 cells at about 18 um²
+take 0.86 mm², which at 69% of a 2,433 um band needs 515 um, so M is about
+520 um. B1 and B2 are sized by the capture registers, which must lie within
+30 um of the DOUT pins of the two strips that face them, and by the lane
+wiring. The remaining 54 um are shared between B1 and B2 in the ratio of
+their planned heights, so each comes to about 257 um in the present outline.
+If NUM_STREAMS goes above 32, the
+detector also takes the west ends of B1 and B2.
+
+Metal1 to Metal4 are blocked over the macros, and only Metal5 runs east to
+west across a strip. A band of 230 um offers about 547 Metal3 tracks and,
+after the power straps, about 438 Metal5 tracks east to west. Each band needs
+about 450 of them (estimate), 256 for the read data of four lanes, 64 for
+the write-back read data and about 130 for the addresses, write data and
+controls of its six banks.
+
+10.3 Regions and pins
+---------------------
+
+West of the strips a region about 460 um wide holds the command port, stage
+1, the tag array, the miss table and the replay queue. East of them a region
+about 700 um wide holds the fill buffer at the south-east corner and the
+write-back buffer at the north-east corner, both flush with the east edge
+with their pins facing the middle (fill buffer MX, write-back buffer R0).
+The fill and write-back capture logic sits beside each buffer's pins, and the
+lane mux, the SEC-DED decoders and the dispatcher registers sit at mid-height
+between the buffers. 460 + 2,433 + 700 = 3,593 um, the width of the outline.
+
+The expected use of each region follows from the unit estimates, split
+between the bands and the east region for the map cache (estimates).
+
+============= ========== ============================================ ======= ============
+Region        Area       Contents                                     Cells   Utilization
+============= ========== ============================================ ======= ============
+west          0.83 mm²   command port, tags, miss table               28,000  61%
+band M        1.27 mm²   trackers                                     48,000  68%
+bands B1, B2  1.12 mm²   bank interface part of the map cache         12,000  19%
+east          0.96 mm²   decode, fill and write-back, dispatcher,     17,000  32%
+                         registers (less the two buffers)
+============= ========== ============================================ ======= ============
+
+The cmd\_ pins lie along the west edge and the disp\_, fill\_ and wb\_ pins
+along the east edge, as listed in the integration notes, section 5. The
+block has 205 pins on the west edge and 252 on the east edge, some 9 um of
+edge per pin on the west and 7 um on the east.
+
+Signals route on Metal1 to Metal5. The supply pins are on TopMetal2.
+
+
+11 Clock trees and power grid
+=============================
+
+core_clk enters at mid-height of the west edge and runs on its own trunk
+along band M, with taps to the west region, to both bands through the macro
+channels, to band M and to the east region, so that the port registers on
+both edges lie within 300 ps of the mean arrival. The tree builder makes the
+leaves.
+
+fill_clk drives a local tree at the east edge. Its inverted branch clocks
+the 33 capture flops, which are placed by byte lane beside their pins, so
+that within a lane each data bit and its clock differ by at most 0.5 ns from
+pin to capture, and by at most 0.8 ns across lanes, at both corners.
+fill_valid is held to the bounds of the lane beside it.
+
+The write-back output registers and wb_clk_out share one clock driver. The
+registers' leaves carry at most 8 loads each, and wb_clk_out passes a delay
+cell (about 0.32 ns at the slow corner) that matches their clock-to-output.
+
+The grid has Metal1 rails, Metal5 horizontal straps, TopMetal1 vertical
+straps and TopMetal2 horizontal straps. The Metal5 straps cross the SRAMs'
+vertical Metal4 supply pins (VDD!, VDDARRAY!, VSS!) and take at most a fifth
+of the Metal5 tracks, so that signals keep Metal5 over the strips. Static IR
+drop stays within 3% of the supply on each rail.
+
+
+12 Timing budgets
+=================
+
+12.1 Budgets
+------------
+
+The port budgets leave little logic at the boundary, so every cmd\_ input
+goes straight into a register, and cmd_ready and every disp\_ output comes
+straight from one. The port budgets count from the mean clock arrival at the
+registers, and a port register may lie up to 300 ps from that mean. The
+budgets at the slow corner are recomputed below. The SRAM figures rest on
+the macros' Liberty tables (0.19 ns clock slew, 10 fF load) and are
+estimates.
+
+=========================== ============================================ ===========
+Path                        Derivation                                   Budget
+=========================== ============================================ ===========
+cmd\_ input to register     7.692 − 3.5 − 0.231                          3.96 ns
+register to cmd_ready       7.692 − 3.8 − 0.231                          3.66 ns
+register to disp\_          7.692 − 3.1 − 0.231                          4.36 ns
+tag and in-flight match     (7.692 − 0.231) / 1.05, less about 0.7 ns    6.4 ns
+                            of clock-to-output and setup
+bank read to capture        7.461 − 1.05 × 6.50 − 0.30 setup             0.34 ns slack
+fill ring read to capture   7.461 − 1.05 × 6.63 − 0.30 setup             0.20 ns slack
+fill capture, setup         5.0 − 0.6 − 0.30 − 0.5                       3.6 ns
+fill capture, hold          10.0 − 0.6 − 5.0 − 0.05 − 0.5                3.85 ns
+write-back window           ±0.5 less 0.30 setup and 0.05 hold unc.      −0.45 to +0.20 ns
+=========================== ============================================ ===========
+
+The tag and in-flight match must fit in one cycle because a second miss to a
+segment in the next beat must merge instead of fetching twice. With the
+prefetch candidate as a fifth lane it compares 5 × 48 + 5 × 16 = 320
+segment numbers of 24 bits, and each lane's segment fans out to 64
+comparators. The logic depth is measured at the first synthesis.
+
+12.2 Fill capture window
+------------------------
+
+Each fill bit changes within 0.6 ns of the rising edge of fill_clk at the
+pins and is captured by the falling edge 5.0 ns later, so it is stable for
+4.4 ns before the capturing edge and 4.4 ns after it. The setup check loses
+the 0.30 ns setup uncertainty and up to 0.5 ns of data-to-clock difference
+within a lane, which leaves 3.6 ns before the flop's own setup. The hold
+check loses 0.05 ns and the same 0.5 ns, which leaves 3.85 ns. The window
+assumes a 50% duty cycle, and each 1% of duty-cycle error takes 0.1 ns from
+one side.
+
+12.3 Write-back window
+----------------------
+
+The limit at the pins is ±0.5 ns between each data bit and wb_clk_out. The
+check carries the 0.30 ns setup uncertainty, so data may lag wb_clk_out by
+at most 0.20 ns, and the 0.05 ns hold uncertainty, so it may lead by at most
+0.45 ns. The window is therefore −0.45 to +0.20 ns, with its centre 0.125 ns
+on the leading side. Data would lag a plainly buffered wb_clk_out by 0.28
+to 0.41 ns at the slow corner, more than the 0.20 ns allowed, so the clock
+passes the matched delay cell and leaves the same driver as the registers.
+
+12.4 Crossings and milestones
+-----------------------------
+
+The Gray pointers are bounded by set_max_delay with -ignore_clock_latency at
+7.692 ns, the smaller of the two periods, with a false path for hold, and
+the reset pins are bounded the same way into their synchronizers. Past the
+synchronizers the resets are ordinary synchronous paths and are timed
+as such. At placement, with scan flops, clock gates, OCV and uncertainty in,
+the worst setup slack must be within 5% of the period (−0.385 ns) before
+routing starts.
+
+
+13 Scan
+=======
+
+Every flop is a scan flop, in 16 chains. Each chain stays in one clock
+domain, 14 for core_clk, one for fill_clk and one for wb_ref_clk, so no
+lockup latch is needed, and no chain ends on a synchronizer's first stage.
+The chains are stitched by location after the first global placement. The
+clock gates take scan_en as their test enable.
+
+
+14 Verification
+===============
+
+The self-checking testbench drives the ports from the interface
+specification and checks each response against a reference model. Its runs
+are selected by plusargs, and together they take under 40 s in the
+simulator.
+
+======================= =========================================================================
+Run                     Content
+======================= =========================================================================
++test=workload          sustained conflict-free hits (hit_lookups_per_kcycle, hit_latency_cycles),
+                        then misses, merges, fills, evictions and write-backs, activity for power
++test=conflicts         bank conflicts against the stated bound, shared words, priority accesses
++test=updates           opens and closes, the read-modify-write hazard, the pin limits, bad closes
++test=fills             CRC errors, unexpected fill beats, frames with gaps, stale frames
++test=config            registers, counters, ECC injection, lane masks, type 3 beats
++test=prefetch          sequential hits over resident segments with prefetch on, allocation rules
++test=core_reset        core_rst_n mid-traffic at its minimum length, in beats 0, 1, 100 and 257 of
+                        a write-back frame, a discarded fill frame, a segment still in the
+                        write-back ring, an access in the first cycle after the release
++test=fill_reset        fill_rst_n mid-traffic, a fetch during the reset, an access in the first
+                        cycle after the release
++test=wb_reset          wb_rst_n mid-frame, frames sent again, entries waiting on evictions, an
+                        access in the first cycle after the release
++test=all_resets        all resets together and in each cycle of a transfer between clocks, from
+                        a scrambled state
++test=random +seed=1    random mix against the reference model
++test=random +seed=2    the same with another seed
+======================= =========================================================================
+
+The project's own scripts cover a scan shift simulation through every chain,
+with all-zero, all-one and alternating patterns and a check that no reset is
+active while scan_mode is 1, a four-state simulation in which no control
+output is unknown after reset, the per-lane skew reports of both PHY ports
+at both corners, and a check of the placed design against the floorplan and
+scan targets. The review of this plan and the run that covers each finding
+are in the design review.
