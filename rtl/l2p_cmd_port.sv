@@ -126,7 +126,15 @@ module l2p_cmd_port (
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  skid_no_overflow : assert property (@(posedge clk) disable iff (reset)
+  // Checks start after the first reset, because the state before it is arbitrary
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_on <= 1'b1;
+  end
+
+  skid_no_overflow : assert property (@(posedge clk) disable iff (reset || !checks_on)
     !(port_command && skid_used[1]));
 
 endmodule

@@ -129,8 +129,16 @@ module l2p_fifo #(
   // ==========================================================================
   // Checks
   // ==========================================================================
+  // Checks start after the first reset, because the state before it is arbitrary
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset && !flush) begin
+    if (reset)
+      checks_on <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && !flush && checks_on) begin
       assert (!pop || head_valid)
         else $error("l2p_fifo: pop while empty");
       assert (!push || !full || pop)

@@ -110,9 +110,17 @@ module l2p_hold_table
     end
   end
 
+  // Checks start after the first reset, because the state before it is arbitrary
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_on <= 1'b1;
+  end
+
   // Checks
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_on) begin
       assert (!alloc_valid || !full)
         else $error("l2p_hold_table: allocation while full");
       assert (!done_valid || valid[done_id])

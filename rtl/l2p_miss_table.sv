@@ -588,11 +588,19 @@ module l2p_miss_table
     end
   end
 
+  // Checks start after the first reset, because the state before it is arbitrary
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_on <= 1'b1;
+  end
+
   // ==========================================================================
   // Checks
   // ==========================================================================
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_on) begin
       for (int e = 0; e < ENTRIES; e++) begin
         assert (!(valid[e] && phase[e] != PHASE_WAIT_VICTIM) || slot_held[slot[e]])
           else $error("l2p_miss_table: slot %0d of entry %0d is not held", slot[e], e);

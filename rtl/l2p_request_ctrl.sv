@@ -679,11 +679,19 @@ module l2p_request_ctrl
 
   assign s1_load = s1_ready && |s1_lane_valid;
 
+  // Checks start after the first reset, because the state before it is arbitrary
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_on <= 1'b1;
+  end
+
   // ==========================================================================
   // Checks
   // ==========================================================================
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_on) begin
       assert (!s1_load || s1_ready)
         else $error("l2p_request_ctrl: stage-1 load while held");
       assert ($onehot0(lane_ok & lane_queue))

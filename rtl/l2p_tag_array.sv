@@ -367,11 +367,19 @@ module l2p_tag_array
     end
   end
 
+  // Checks start after the first reset, because the state before it is arbitrary
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      checks_on <= 1'b1;
+  end
+
   // ==========================================================================
   // Checks
   // ==========================================================================
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && checks_on) begin
       for (int s = 0; s < SLOTS; s++) begin
         for (int t = s + 1; t < SLOTS; t++) begin
           assert (!(resident[s] && resident[t] && segment[s] == segment[t]))
