@@ -23,3 +23,50 @@ sdc  = ["constraints/l2p_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/l2p_shift.sdc"]
+
+# ============================================================================
+# Port budgets of the project's own
+# ============================================================================
+# Shift mode: the tester drives and strobes every port on scan_clk
+[[timing.port]]
+name = ["scan_in", "scan_out", "cmd_*", "disp_*", "fill_data", "fill_valid",
+        "wb_data", "wb_valid", "wb_clk_out", "core_rst_n", "fill_rst_n", "wb_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Functional mode: the scan ports are quiet tester pins, timed against core_clk
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.8]
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after a first placement"
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fill_engine.write_gray", "u_wb_engine.read_gray", "u_wb_engine.commit_gray"]
+reason = "Gray ring pointers, one two-flop synchronizer a bit"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fill_rst_n", "wb_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins into two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fill_rst_n", "wb_rst_n"]
+modes = ["shift"]
+reason = "in shift mode the reset synchronizers pass the pin through, which the tester holds inactive"

@@ -1,0 +1,137 @@
+# ============================================================================
+# test_trees.tcl : buffer trees for scan_en and scan_mode
+# ============================================================================
+# Both ports are held by case analysis in every mode, so timing leaves their
+# buffering to chance: placement strings buffers along the loads, twenty and
+# more deep. Each net is taken back to its loads and gets a tree of at most
+# eight loads a net, built from the placement by halving the loads along the
+# longer side of their spread. The trees are kept from later repair, which
+# would string them out again.
+set fanout 8
+
+proc location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The wrappers' kept cells are freed for the one change of net
+proc reconnect {iterm net} {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $kept
+}
+
+# The loads behind a port, past buffers and inverters, which are removed.
+# Loads behind an odd number of inverters are returned apart.
+proc collapse {root} {
+  set loads {0 {} 1 {}}
+  set level [list $root 0]
+  while {[llength $level]} {
+    set following {}
+    foreach {net parity} $level {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+          foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+              lappend following [$pin getNet] [expr {[string match sg13g2_inv_* $master] ? 1 - $parity : $parity}]
+            }
+          }
+          odb::dbInst_destroy $inst
+        } else {
+          dict lappend loads $parity $iterm
+        }
+      }
+      if {$net ne $root && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+      }
+    }
+    set level $following
+  }
+  return $loads
+}
+
+# Groups of at most $size loads, each a list of {iterm x y}
+proc halve {loads size} {
+  if {[llength $loads] <= $size} { return [list $loads] }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  concat [halve [lrange $sorted 0 [expr {$half - 1}]] $size] [halve [lrange $sorted $half end] $size]
+}
+
+proc build_tree {root iterms name fanout} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set loads {}
+  foreach iterm $iterms {
+    reconnect $iterm $root
+    lappend loads [list $iterm {*}[location $iterm]]
+  }
+  set level 0
+  set buffers 0
+  while {[llength $loads] > $fanout} {
+    set master [$db findMaster [expr {$level == 0 ? "sg13g2_buf_2" : "sg13g2_buf_8"}]]
+    set next {}
+    set group 0
+    foreach members [halve $loads $fanout] {
+      set net [odb::dbNet_create $block "${name}_tree_${level}_$group"]
+      set buffer [odb::dbInst_create $block $master "${name}_tree_${level}_${group}_buffer"]
+      set x 0
+      set y 0
+      foreach member $members {
+        lassign $member iterm member_x member_y
+        reconnect $iterm $net
+        incr x $member_x
+        incr y $member_y
+      }
+      [$buffer findITerm X] connect $net
+      [$buffer findITerm A] connect $root
+      $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+      $buffer setPlacementStatus PLACED
+      $buffer setDoNotTouch 1
+      $net setDoNotTouch 1
+      lappend next [list [$buffer findITerm A] {*}[location [$buffer findITerm A]]]
+      incr group
+      incr buffers
+    }
+    set loads $next
+    incr level
+  }
+  utl::info FLW 950 "$name: [llength $iterms] loads, $buffers buffers in $level levels"
+}
+
+foreach port {scan_en scan_mode} {
+  set block [ord::get_db_block]
+  set root [[$block findBTerm $port] getNet]
+  set loads [collapse $root]
+  build_tree $root [dict get $loads 0] $port $fanout
+
+  if {[llength [dict get $loads 1]]} {
+    set inverted [odb::dbNet_create $block "${port}_inverted"]
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_2] "${port}_inverter"]
+    [$inverter findITerm A] connect $root
+    [$inverter findITerm Y] connect $inverted
+    $inverter setLocation {*}[location [lindex [dict get $loads 1] 0]]
+    $inverter setPlacementStatus PLACED
+    build_tree $inverted [dict get $loads 1] "${port}_inverted" $fanout
+    $inverter setDoNotTouch 1
+    $inverted setDoNotTouch 1
+  }
+  $root setDoNotTouch 1
+}
+
+# Nets that the removed buffers left empty
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    odb::dbNet_destroy $net
+  }
+}
