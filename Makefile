@@ -94,6 +94,46 @@ doc/images/l2p_placement.png: $(BUILD)/place/l2p_top.def flow/picture.tcl
 # ----------------------------------------------------------------------------
 # Verification
 # ----------------------------------------------------------------------------
+KIT_MODELS := \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# Function checks of sign-off on the sources
+.PHONY: signoff-function
+signoff-function:
+	signoff run signoff/l2p.toml --only lock,design,bench,mutants,coverage --out build/signoff-function
+
+# Four-state check: no control output unknown after reset
+XCHECK := $(BUILD)/xcheck
+
+$(XCHECK)/files.f: design.json tests/xcheck/l2p_xcheck_tb.sv
+	mkdir -p $(dir $@)
+	printf '%s\n' $(RTL_FILES) tests/xcheck/l2p_xcheck_tb.sv $(KIT_MODELS) > $@
+
+.PHONY: xcheck
+xcheck: $(XCHECK)/files.f
+	$(call simulate,$<,l2p_xcheck_tb,,$(XCHECK)/xcheck.log) || { tail -n 20 $(XCHECK)/xcheck.log; exit 1; }
+	grep "XCHECK PASS" $(XCHECK)/xcheck.log
+
+# The same check without the reset must fail
+.PHONY: xcheck-selftest
+xcheck-selftest: $(XCHECK)/files.f
+	! $(call simulate,$<,l2p_xcheck_tb,+skip_reset,$(XCHECK)/selftest.log)
+	grep "XCHECK FAIL" $(XCHECK)/selftest.log
+
+# Protocol models, outside CI
+.PHONY: model
+model:
+	model/run.sh
+
+# Continuous integration
+.PHONY: ci
+ci:
+	tests/run_ci.sh
 
 
 # ----------------------------------------------------------------------------

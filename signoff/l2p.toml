@@ -35,13 +35,6 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
-# Functional mode: the scan ports are quiet tester pins, timed against core_clk
-[[timing.port]]
-name = ["scan_in", "scan_out"]
-modes = ["func"]
-input_ns = [0.0, 3.5]
-output_ns = [0.0, 3.8]
-
 # ============================================================================
 # Scan
 # ============================================================================

@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_ci.sh : CI steps with a pass and fail count
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  if "$@" >"$log_dir/$name.log" 2>&1; then
+    echo "--- $name passed"
+    passed=$((passed + 1))
+  else
+    echo "--- $name FAILED (last lines of $log_dir/$name.log)"
+    tail -n 40 "$log_dir/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+# Function checks on the sources
+step function         make signoff-function
+step xcheck           make xcheck
+step xcheck-selftest  make xcheck-selftest
+
+# Layout at full size, as far as the flow goes
+step layout           make place
+step early            make early
+step floorplan        make check
+step floorplan-bad    bash -c '! make check CHECK_CONFIG=tests/cases/floorplan_bad_settings.mk'
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
