@@ -20,3 +20,6 @@ layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # layout_script SCRIPT: an OpenROAD script of the flow's own
 layout_script = $(LAYPNR) -exit -no_init -threads $(THREADS) $(1)
+
+# simulate FILE_LIST, TOP, PLUSARGS, LOG: four-state simulation with the kit's models
+simulate = poppy sim -f $(1) --top $(2) -DFUNCTIONAL --seed 1 $(3) > $(4) 2>&1
