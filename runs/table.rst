@@ -13,10 +13,13 @@ overflow and DRC count are blank where the stage does not give them.
 Run    Commit       Stage reached      WNS (ns)    TNS (ns)   Hold    Overflow  DRC    Cell area (um2)
 =====  ===========  =================  ==========  =========  ======  ========  =====  ==================
 01     4bdb4fd      synthesis          n/a         n/a                                 1,556,615
-02a    e3fa4d0      detailed place     -0.324      -53.6
-02b    e3fa4d0      detailed place     -0.054      -12.4
+02a    (2)          detailed place     -0.324      -53.6
+02b    (2)          detailed place     -0.054      -12.4
 02c    0db7e36      detailed place     +0.06       -12.85 (1)
 =====  ===========  =================  ==========  =========  ======  ========  =====  ==================
 
 (1) All of it in the write-back output window against wb_clk_out, which
 is judged only once the clock tree is built.
+
+(2) RTL of e3fa4d0 with the flow scripts as they stood before their first
+commit, 0db7e36.
