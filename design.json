@@ -72,14 +72,24 @@
   ],
   "bench": {
     "top": "l2p_tb",
-    "files": [
-      "tb/l2p_tb.sv"
-    ],
+    "files": ["tb/l2p_ref_model.sv", "tb/l2p_tb_env.sv", "tb/l2p_tb_flash_phy.sv", "tb/l2p_tb_wb_phy.sv", "tb/l2p_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=conflicts",
+      "+test=updates",
+      "+test=fills",
+      "+test=config",
+      "+test=prefetch",
+      "+test=core_reset",
+      "+test=fill_reset",
+      "+test=wb_reset",
+      "+test=all_resets",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
