@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile : l2p_top from RTL to a placed layout
+# Makefile : l2p_top from RTL to a routed layout
 # ============================================================================
 # Each stage keeps its database, and writes it as DEF under build/l2p/STAGE,
 # so a run starts again at the first stage whose inputs changed.
@@ -67,6 +67,21 @@ $(eval $(call stage,pins,3_2_place_iop,3_2_place_iop,$(BUILD)/scan/l2p_top.def,f
 $(eval $(call stage,global,3_3_place_gp,3_3_place_gp,$(BUILD)/pins/l2p_top.def,flow/test_trees.tcl))
 $(eval $(call stage,resize,3_4_place_resized,3_4_place_resized,$(BUILD)/global/l2p_top.def,))
 $(eval $(call stage,place,3_5_place_dp 3_place 3_place.sdc,3_place,$(BUILD)/resize/l2p_top.def,flow/place_repair.tcl))
+$(eval $(call stage,cts,4_1_cts 4_cts,4_cts,$(BUILD)/place/l2p_top.def,flow/cts_repair.tcl))
+$(eval $(call stage,groute,5_1_grt,5_1_grt,$(BUILD)/cts/l2p_top.def,flow/route_layers.tcl flow/macro_antennas.tcl))
+$(eval $(call stage,droute,5_2_route 5_3_fillcell 5_route 5_route.sdc,5_route,$(BUILD)/groute/l2p_top.def,))
+
+# Final: reports on the extracted layout and the GDS. The DEF is the flow's
+# own, written before extraction and streamed to the GDS, so the two agree.
+.PHONY: final
+final: $(BUILD)/final/l2p_top.gds
+
+$(BUILD)/final/l2p_top.gds: $(BUILD)/droute/l2p_top.def $(FLOW_FILES)
+	$(layout_flow) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(layout_flow) do-gds
+	mkdir -p $(BUILD)/final
+	cp $(RESULTS)/6_final.def $(BUILD)/final/l2p_top.def
+	cp $(RESULTS)/6_final.gds $@
 
 # Floorplan and scan targets of the placed design and the flow's settings
 CHECK_CONFIG ?= flow/config.mk
@@ -124,6 +139,177 @@ xcheck: $(XCHECK)/files.f
 xcheck-selftest: $(XCHECK)/files.f
 	! $(call simulate,$<,l2p_xcheck_tb,+skip_reset,$(XCHECK)/selftest.log)
 	grep "XCHECK FAIL" $(XCHECK)/selftest.log
+
+# Database of a layout stage under test: place, cts, groute, droute or final.
+# Clocks are ideal before the tree, and parasitics come from the best source
+# that the stage has.
+CHECK_STAGE ?= place
+CHECK_DIR   ?= build/checks/$(CHECK_STAGE)
+CHECK_RUN   := $(BUILD), commit $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)
+
+database_place  := 3_place
+database_cts    := 4_cts
+database_groute := 5_1_grt
+database_droute := 5_route
+database_final  := 6_final
+CHECK_DB ?= $(RESULTS)/$(database_$(CHECK_STAGE)).odb
+
+parasitics_place  := placement
+parasitics_cts    := placement
+parasitics_groute := global
+parasitics_droute := extracted
+parasitics_final  := $(if $(wildcard $(RESULTS)/6_final.spef),spef:$(RESULTS)/6_final.spef,extracted)
+CHECK_PARASITICS ?= $(parasitics_$(CHECK_STAGE))
+CHECK_CLOCKS     ?= $(if $(filter place,$(CHECK_STAGE)),ideal,propagated)
+
+$(RESULTS)/%.odb:
+	@echo "$@ is missing: build its layout stage first"
+	@false
+
+$(CHECK_DIR)/l2p_top.v: $(CHECK_DB) flow/reports/write_netlist.tcl
+	mkdir -p $(dir $@)
+	L2P_DB=$< L2P_NETLIST=$@ $(call report_script,flow/reports/write_netlist.tcl) > $(CHECK_DIR)/write_netlist.log 2>&1
+
+# Scan shift through every chain of the stage's netlist
+# scan_shift NETLIST, FOLDER
+define scan_shift
+	mkdir -p $(2)
+	python3 tests/scan/scan_chains.py --netlist $(1) --table $(2)/chains.tsv --include $(2)/chains.svh \
+	  > $(2)/chains.log
+	printf '%s\n' +incdir+$(2) tests/scan/l2p_scan_tb.sv $(1) $(KIT_MODELS) > $(2)/files.f
+endef
+
+SCAN_FAULTS := cut_link reset_active
+
+.PHONY: scan-sim
+scan-sim: $(CHECK_DIR)/l2p_top.v
+	$(call scan_shift,$<,$(CHECK_DIR)/scan)
+	$(call simulate_netlist,$(CHECK_DIR)/scan/files.f,l2p_scan_tb,,$(CHECK_DIR)/scan/scan.log) \
+	  || { grep -v "Time:" $(CHECK_DIR)/scan/scan.log | tail -n 30; exit 1; }
+	grep "^chain\|flops in no chain" $(CHECK_DIR)/scan/scan.log
+	grep "SCAN PASS" $(CHECK_DIR)/scan/scan.log
+
+# Netlist copies with a cut chain link and with a reset pin held active must fail
+.PHONY: scan-sim-selftest
+scan-sim-selftest: $(CHECK_DIR)/l2p_top.v
+	for fault in $(SCAN_FAULTS); do \
+	  folder=$(CHECK_DIR)/scan_$$fault; \
+	  mkdir -p $$folder; \
+	  python3 tests/cases/scan_bad_netlist.py --fault $$fault $< $$folder/l2p_top.v || exit 1; \
+	  python3 tests/scan/scan_chains.py --netlist $$folder/l2p_top.v --table $$folder/chains.tsv \
+	    --include $$folder/chains.svh > $$folder/chains.log || exit 1; \
+	  printf '%s\n' +incdir+$$folder tests/scan/l2p_scan_tb.sv $$folder/l2p_top.v $(KIT_MODELS) > $$folder/files.f; \
+	  if $(call simulate_netlist,$$folder/files.f,l2p_scan_tb,,$$folder/scan.log); then exit 1; fi; \
+	  grep "SCAN FAIL" $$folder/scan.log || exit 1; \
+	  case $$fault in \
+	    cut_link)     grep -m 1 "broken in the netlist" $$folder/scan.log || exit 1 ;; \
+	    reset_active) grep -m 1 "while scan_mode is 1" $$folder/scan.log || exit 1 ;; \
+	  esac; \
+	done
+
+# Equivalence of the stage's netlist and the RTL, in two proofs: the
+# synthesis netlist against the RTL, with the synthesis stages as hints, and
+# the stage's netlist against the synthesis netlist, register by register.
+# A direct proof of the placed netlist against the RTL ended without an
+# answer, since the stages guide only as far as the synthesis netlist.
+EQUIV := build/checks/equiv
+
+$(EQUIV)/synth/l2p_top.v: $(BUILD)/synth/files.f $(RTL_FILES) constraints/l2p_func.sdc tools/synth.tcl tools/synth_stages.tcl
+	rm -rf $(EQUIV)/synth
+	mkdir -p $(EQUIV)/synth
+	$(call synthesize_stages,$<,constraints/l2p_func.sdc,$@.tmp,$(EQUIV)/synth/cells.txt,$(EQUIV)/synth/stages,$(EQUIV)/synth/synth.log)
+	mv $@.tmp $@
+	cmp -s $@ $(BUILD)/synth/l2p_top.v || echo "Note: the stages come from another netlist than the layout's"
+
+$(EQUIV)/ref/ref.v: $(BUILD)/synth/files.f $(RTL_FILES)
+	mkdir -p $(dir $@)
+	$(call equivalence_reference,$<,$(dir $@))
+
+$(EQUIV)/synthesis/proved: $(BUILD)/synth/l2p_top.v $(EQUIV)/synth/l2p_top.v $(EQUIV)/ref/ref.v tools/equivalence.sh
+	mkdir -p $(dir $@)
+	python3 tests/equiv/drop_ports.py --port scan_out $< $(dir $@)net.v
+	$(call equivalence,$(EQUIV),synthesis,rtl,$(dir $@)equivalence.log); \
+	  status=$$?; tail -n 3 $(dir $@)equivalence.log; exit $$status
+	touch $@
+
+# equivalence_inputs NETLIST, CASE: both sides without their scan outputs
+define equivalence_inputs
+	mkdir -p $(EQUIV)/$(2)
+	python3 tests/equiv/drop_ports.py --port scan_out $(BUILD)/synth/l2p_top.v $(EQUIV)/$(2)/golden.v
+	python3 tests/equiv/drop_ports.py --port scan_out $(1) $(EQUIV)/$(2)/net.v
+endef
+
+.PHONY: equivalence
+equivalence: $(CHECK_DIR)/l2p_top.v $(EQUIV)/synthesis/proved
+	$(call equivalence_inputs,$<,$(CHECK_STAGE))
+	$(call equivalence,$(EQUIV),$(CHECK_STAGE),netlist,$(EQUIV)/$(CHECK_STAGE)/equivalence.log); \
+	  status=$$?; tail -n 3 $(EQUIV)/$(CHECK_STAGE)/equivalence.log; exit $$status
+
+# A netlist with one gate changed must be found not equivalent
+.PHONY: equivalence-selftest
+equivalence-selftest: $(CHECK_DIR)/l2p_top.v
+	mkdir -p $(EQUIV)/changed_gate
+	python3 tests/cases/equiv_bad_gate.py $< $(EQUIV)/changed_gate/full.v
+	$(call equivalence_inputs,$(EQUIV)/changed_gate/full.v,changed_gate)
+	$(call equivalence,$(EQUIV),changed_gate,netlist,$(EQUIV)/changed_gate/equivalence.log,difference); \
+	  status=$$?; tail -n 3 $(EQUIV)/changed_gate/equivalence.log; exit $$status
+
+# Clock trees, fill and write-back lanes, and utilization of the stage
+# report SCRIPT, CORNER, SDC: one corner a session, so that a generated clock
+# takes its latency from the same corner as the data
+L2P_START_UTILIZATION := $(shell sed -n 's/^export L2P_START_UTILIZATION *= *//p' flow/config.mk)
+
+report = { L2P_DB=$(CHECK_DB) L2P_CORNER=$(2) L2P_SDC=$(3) L2P_CLOCKS=$(CHECK_CLOCKS) \
+  L2P_PARASITICS=$(CHECK_PARASITICS) L2P_RUN="$(CHECK_RUN)" L2P_START_UTILIZATION=$(L2P_START_UTILIZATION) \
+  PLATFORM_DIR=$(PLATFORM_DIR) $(call report_script,flow/reports/$(1).tcl) > $(CHECK_DIR)/$(1).$(2).log 2>&1; \
+  result=$$?; sed -n '/^== /,$$p' $(CHECK_DIR)/$(1).$(2).log; \
+  grep -q "^REPORT" $(CHECK_DIR)/$(1).$(2).log || tail -n 5 $(CHECK_DIR)/$(1).$(2).log; [ $$result -eq 0 ]; }
+
+REPORT_SDC := constraints/l2p_func.sdc
+
+.PHONY: clock-report fill-skew wb-skew utilization clock-reports
+clock-report: $(CHECK_DB)
+	mkdir -p $(CHECK_DIR)
+	$(call report,clock_tree,slow,$(REPORT_SDC))
+
+fill-skew: $(CHECK_DB)
+	mkdir -p $(CHECK_DIR)
+	status=0; \
+	$(call report,fill_lanes,slow,$(REPORT_SDC)) || status=1; \
+	$(call report,fill_lanes,fast,$(REPORT_SDC)) || status=1; \
+	exit $$status
+
+wb-skew: $(CHECK_DB)
+	mkdir -p $(CHECK_DIR)
+	status=0; \
+	$(call report,wb_lanes,slow,$(REPORT_SDC)) || status=1; \
+	$(call report,wb_lanes,fast,$(REPORT_SDC)) || status=1; \
+	exit $$status
+
+utilization: $(CHECK_DB)
+	mkdir -p $(CHECK_DIR)
+	$(call report,utilization,slow,$(REPORT_SDC))
+
+clock-reports:
+	@status=0; \
+	for target in clock-report fill-skew wb-skew utilization; do $(MAKE) --no-print-directory -s $$target || status=1; done; \
+	exit $$status
+
+# Bad inputs: the placed database timed as if it had its trees, wb_clk_out
+# 2 ns late, and a database without a floorplan. Every report must fail.
+SELFTEST_DIR := build/checks/selftest
+
+.PHONY: clock-reports-selftest
+clock-reports-selftest:
+	rm -rf $(SELFTEST_DIR)
+	-$(MAKE) --no-print-directory -s -k clock-report fill-skew CHECK_STAGE=place CHECK_CLOCKS=propagated \
+	  CHECK_DIR=$(SELFTEST_DIR)
+	-$(MAKE) --no-print-directory -s wb-skew CHECK_STAGE=place CHECK_DIR=$(SELFTEST_DIR) \
+	  REPORT_SDC=tests/cases/late_forwarded_clock.sdc
+	-$(MAKE) --no-print-directory -s utilization CHECK_DB=$(RESULTS)/1_synth.odb CHECK_DIR=$(SELFTEST_DIR)
+	for log in clock_tree.slow fill_lanes.slow fill_lanes.fast wb_lanes.slow wb_lanes.fast utilization.slow; do \
+	  grep -H "REPORT FAIL" $(SELFTEST_DIR)/$$log.log || exit 1; \
+	done
 
 # Protocol models, outside CI
 .PHONY: model

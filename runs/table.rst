@@ -16,6 +16,10 @@ Run    Commit       Stage reached      WNS (ns)    TNS (ns)   Hold    Overflow  
 02a    (2)          detailed place     -0.324      -53.6
 02b    (2)          detailed place     -0.054      -12.4
 02c    0db7e36      detailed place     +0.06       -12.85 (1)
+03a                 clock tree         -0.13 (3)   -1.76      +0.10                    2,117,739
+03b                 clock tree         +0.06       0.00       +0.10                    2,117,739
+03c                 global route                                      75,667
+03d                 global route                                      33,211
 =====  ===========  =================  ==========  =========  ======  ========  =====  ==================
 
 (1) All of it in the write-back output window against wb_clk_out, which
@@ -23,3 +27,5 @@ is judged only once the clock tree is built.
 
 (2) RTL of e3fa4d0 with the flow scripts as they stood before their first
 commit, 0db7e36.
+
+(3) Worst slack over all groups, in the write-back output window.

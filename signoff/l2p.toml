@@ -10,6 +10,10 @@ synth = "build/l2p/synth/l2p_top.v"
 def   = "build/l2p/final/l2p_top.def"
 gds   = "build/l2p/final/l2p_top.gds"
 
+# The extra rules run on one core and take the deck past an hour at this size
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
