@@ -1,0 +1,71 @@
+# ============================================================================
+# load.tcl : one corner of a layout database for the reports
+# ============================================================================
+set platform $::env(PLATFORM_DIR)
+set corner $::env(L2P_CORNER)
+set run_name $::env(L2P_RUN)
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+
+# Libraries of the corner
+# One corner is loaded at a time, so that a generated clock takes its latency
+# from the same corner as the data.
+switch $corner {
+  slow { set stdcell_lib sg13g2_stdcell_slow_1p08V_125C.lib; set sram_corner slow_1p08V_125C }
+  fast { set stdcell_lib sg13g2_stdcell_fast_1p32V_m40C.lib; set sram_corner fast_1p32V_m55C }
+  default { error "unknown corner $corner" }
+}
+read_liberty $platform/lib/$stdcell_lib
+foreach macro $macros {
+  read_liberty $sram_lib/${macro}_$sram_corner.lib
+}
+
+# Database and constraints
+read_db $::env(L2P_DB)
+set ::clock_tree_built [expr {$::env(L2P_CLOCKS) eq "propagated"}]
+read_sdc $::env(L2P_SDC)
+
+# Parasitics
+source $platform/setRC.tcl
+set parasitics $::env(L2P_PARASITICS)
+switch -glob $parasitics {
+  placement { estimate_parasitics -placement }
+  global    { estimate_parasitics -global_routing }
+  extracted {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  }
+  spef:*    { read_spef [string range $parasitics 5 end] }
+  default   { error "unknown parasitics $parasitics" }
+}
+
+# Figures
+set failures 0
+set figures {}
+
+proc figure {name value limit passed} {
+  global failures figures corner
+  if {!$passed} { incr failures }
+  lappend figures [format "%-34s %-6s %10s %12s  %s" $name $corner $value $limit [expr {$passed ? "pass" : "FAIL"}]]
+}
+
+proc begin_report {title} {
+  global run_name corner parasitics
+  puts "== $title"
+  puts "run: $run_name"
+  puts "database: $::env(L2P_DB)"
+  puts "corner: $corner, clocks: $::env(L2P_CLOCKS), parasitics: $parasitics"
+  puts ""
+}
+
+proc finish {} {
+  global failures figures
+  puts ""
+  puts [format "%-34s %-6s %10s %12s  %s" figure corner value limit result]
+  foreach line $figures { puts $line }
+  if {$failures} {
+    puts "REPORT FAIL: $failures figures miss their targets or could not be read"
+    exit 1
+  }
+  puts "REPORT PASS"
+}
