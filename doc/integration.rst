@@ -74,7 +74,9 @@ The dispatcher must meet the following obligations.
    fetches, unless a reset drops it.
 3. Be reset with core_rst_n, and then drop the fetches that it holds whose
    fill frames have not begun at the PHY.
-4. Drop every fetch issued before the release of fill_rst_n.
+4. Drop every fetch issued before the release of fill_rst_n, including a
+   fetch that the block still issues just after the fall (interface
+   specification, section 11.1).
 5. Serve a fetch with the content of all write-back frames of the same
    segment that left the write-back port before the fetch was issued.
 

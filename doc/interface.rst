@@ -220,9 +220,14 @@ the old PPA, whether the segment is resident, in flight or fetched again
 after an eviction. Lanes of one beat take effect in lane order. Only the
 values are ordered, and responses leave in any order.
 
-A segment stays resident until core_rst_n, or until a fill needs a slot while
-none is free. Which slot is then taken is free, except that a pinned slot is
-never taken.
+A segment stays resident until core_rst_n, or until a miss or a prefetch
+takes its slot. A miss takes a free slot when there is one. Otherwise it
+takes the slot of an unpinned clean segment, and it evicts an unpinned dirty
+segment only when no clean one can be taken. A prefetch takes only a free
+slot or a clean segment (section 6). The choice sees the slots as they
+stood up to four core_clk cycles earlier, and a segment with an update still
+in progress is passed over. A pinned segment is never taken. Which segment
+of the chosen kind is taken is free (section 5.3).
 
 5.2 Cases
 ---------
@@ -280,16 +285,25 @@ eviction or reset, meet on one address or resource.
        in port order.
    * - Prefetch and demand on one segment
      - A demand miss to a segment that is being prefetched merges onto the
-       prefetch. A prefetch candidate that is resident or in flight is
-       dropped.
+       prefetch, which is then served like a demand miss. A prefetch
+       candidate that is resident or in flight is dropped.
+   * - Prefetch that finds only dirty segments
+     - A prefetch whose victim would be dirty is dropped without a fetch,
+       and no write-back frame is sent for it. A request to its segment in
+       the cycle of the drop waits one cycle and then misses like any other.
+       A prefetch that a demand request has already merged onto is not
+       dropped and may evict a dirty segment.
    * - Error in a shared word
      - Each lane that reads a word with a single-bit error gets the corrected
        PPA and adds one to ECC_CORRECTED. Each lane that reads a word with a
        double error gets code 3 and adds one to ECC_UNCORRECTABLE.
    * - Update of a word with a double error
-     - The open is written and answered with code 0, and the read adds one
+     - The open is written and answered with code 0, and its read adds one
        to ECC_UNCORRECTABLE. The other half of the word is written back as
-       it was read, so a later lookup of it returns that value with code 0.
+       it was read, without correction, under a new code. A later lookup of
+       that half returns those bits with code 0, so its PPA is wrong when
+       one of the two flipped bits lay in it. A lookup of the half that the
+       open wrote returns the new PPA.
    * - Eviction of a word with a double error
      - The frame carries the word as it was read, with a CRC that matches
        it, and ECC_UNCORRECTABLE counts the read.
@@ -306,8 +320,9 @@ eviction or reset, meet on one address or resource.
 
 The following are free within the rules above, and a testbench must accept
 any choice: the order of responses, the order of fetches between demand and
-prefetch, which prefetch candidate is taken in a busy cycle, which segment is
-evicted, and the cycle in which a segment's write-back frame is sent.
+prefetch, which prefetch candidate is taken in a busy cycle, which segment
+of the chosen kind (clean or dirty) gives up its slot, and the cycle in which
+a segment's write-back frame is sent.
 
 
 6 Prefetch
@@ -333,10 +348,14 @@ complete stage 1. Replayed lookups and updates do not train the trackers.
 5. At most one candidate is presented per cycle, from the lowest numbered
    tracker with an offer, and that tracker takes P as its last segment
    prefetched.
-6. A candidate is fetched only when it is neither resident nor in flight, at
-   least four of the 16 in-flight entries are free, no demand miss allocates
-   an entry in the same cycle, and a free or clean slot can take it.
+6. A candidate takes an in-flight entry only when it is neither resident
+   nor in flight, at least four of the 16 in-flight entries are free, no
+   demand miss wants an entry in the same cycle and stage 1 is not held.
    Otherwise it is dropped.
+7. A prefetch takes only a free slot or the slot of a clean segment. When
+   its turn for a slot comes and the slot found is dirty, it is dropped
+   without a fetch, unless a demand request has merged onto it (section
+   5.2).
 
 The prefetch depth (1 to 4) and the enable are in CONTROL. With prefetch
 disabled no candidate is presented.
@@ -380,7 +399,8 @@ When ECC_INJECT is armed, the next update write flips bit a of the stored
 64-bit codeword, and also bit b when double is set, after which arm clears
 itself. Bits a and b must differ. A later read of that word is corrected and
 counted in ECC_CORRECTED after a single flip, and answered with code 3 and
-counted in ECC_UNCORRECTABLE after a double flip. All registers return to
+counted in ECC_UNCORRECTABLE after a double flip (an update of such a word is
+given in section 5.2). All registers return to
 their reset values at core_rst_n.
 
 
@@ -443,7 +463,8 @@ only after its frame has left the port.
 ----------------------
 
 wb_data and wb_valid are launched on the rising edge of wb_ref_clk and leave
-with wb_clk_out, which is wb_ref_clk through a delay cell. At the pins each
+with wb_clk_out, which is wb_ref_clk delayed inside the block so that it
+matches the delay of the data to their pins. At the pins each
 bit lies within 0.5 ns of the rising edge of wb_clk_out, in each byte lane
 and at both corners. The PHY captures on the falling edge of wb_clk_out.
 
@@ -517,11 +538,14 @@ below gives what each reset alone does at the ports.
        fill whose fetch was issued before the core side saw the reset is
        aborted. The requests waiting on it, and those that arrive for it
        before the last of them is answered, get code 2, and FILL_ABORTS
-       counts each aborted fill. A fetch can still appear on
-       disp_fetch_valid in the first four core_clk cycles after the fall.
-       It belongs to an aborted fill. No other fetch is issued until the core
-       side leaves reset, and misses that had not yet been fetched are fetched
-       after the release. The command and dispatcher ports keep working.
+       counts each aborted fill. Because the reset reaches the fetch issue
+       through a synchronizer, disp_fetch_valid can still be 1 in the first
+       four core_clk cycles after the fall, at the third rising edge after
+       it or the fourth when the fall is close to an edge. Such a fetch
+       belongs to an aborted fill. From the fifth edge no fetch is issued
+       until the core side leaves reset, and misses that had not yet been
+       fetched are fetched after the release. The command and dispatcher
+       ports keep working.
    * - wb_rst_n
      - wb_valid goes to 0 within three wb_ref_clk edges of the fall,
        abandoning the frame in progress, and stays 0 during the reset. Every

@@ -259,8 +259,11 @@ waits on it. Once a demand request has merged onto it, it chooses like a
 demand entry and may take a dirty victim. A prefetch entry without waiters
 that finds no free or clean victim is freed, so it never holds up the
 entries allocated after it. It is not freed in a cycle in which a lane
-merges onto it. This keeps prefetch from starting an eviction, which was
-the purpose of the original rule.
+merges onto it. In the RTL the entry first spends one cycle marked as
+dropping, in which every lane that matches it waits in stage 1, and it is
+freed at the end of that cycle only if it still has no waiter. This keeps
+prefetch from starting an eviction, which was the purpose of the original
+rule.
 
 6.2 Fill frames with no fetch outstanding
 -----------------------------------------

@@ -81,9 +81,11 @@ Each of the three domains (core, fill and write-back) has a clock mux
 (l2p_clock_mux) at its root, which selects scan_clk when scan_mode is 1. The
 lane pipeline registers and each bank's SRAM clock and read capture
 registers are gated by l2p_clock_gate (sg13g2_slgcp_1), whose test enable is
-scan_en. wb_clk_out is the root clock of the write-back domain through
-l2p_clock_out (sg13g2_dlygate4sd2_1). The 33 fill capture flops (fill_data
-and fill_valid) are clocked on the falling edge of the fill root clock.
+scan_en. wb_clk_out is taken from the root clock of the write-back domain
+through l2p_clock_out, which holds one delay cell (sg13g2_dlygate4sd2_1). The
+layout adds a second delay cell and a port buffer behind it, as derived in
+section 12.3. The 33 fill capture flops (fill_data and fill_valid) are
+clocked on the falling edge of the fill root clock.
 fill_clk and wb_ref_clk run continuously, resets included.
 
 Domains cross only through the two ring buffers and their Gray-coded
@@ -219,6 +221,26 @@ clock and its capture registers each have their own clock gate of the same
 cell. A_DLY is tied to 1, and the BIST ports are tied off. The margin of
 this path is derived in section 12.
 
+4.4 Update read-modify-write
+----------------------------
+
+An open that hits is served on lane 0 as a read-modify-write. Its word is
+read like a lookup and decoded in stage 5. The new PPA replaces its half, the
+word is encoded again, and the write takes the bank four edges after the
+read, ahead of every other access (section 3.2). The same-word hold ends at
+that edge. The response carries the new PPA with code 0 and leaves with the
+latency of a hit.
+
+The old word is decoded as for a lookup. A single-bit error is corrected
+before the merge, so the write also repairs the word, and ECC_CORRECTED
+counts it. A double error is counted in ECC_UNCORRECTABLE but does not stop
+the update, which is answered with code 0. The data bits are then
+merged as they were read, without correction, and the whole word is written
+under a new code. The half that the open writes is correct, while the other
+half keeps its bits as read. A later lookup of that half gets code 0, and
+its PPA is wrong when one of the two flipped bits lay in it. An armed
+ECC_INJECT flips its bits in this write, after the encoding.
+
 
 5 Tags, fills and replay
 ========================
@@ -275,16 +297,34 @@ stage 1 is not held. Otherwise it is dropped.
 5.3 Victims and fetches
 -----------------------
 
-Victims are chosen for one entry at a time, in allocation order. A free slot
-is taken first. Otherwise the least recently used clean slot that is
-unpinned, not held and not evicting is taken, and failing that, for demand
-entries only, the least recently used dirty slot of the same kind. Prefetch
-entries take only free or clean victims. A prefetch entry that finds only
-dirty victims is dropped once no request waits on it, so that it never
-blocks the entries allocated after it. A clean victim is reassigned at once
-(RESERVED). A dirty victim becomes EVICTING when the
-write-back engine accepts its job, and the entry waits until the frame has
-left the write-back port.
+Victims are chosen for one entry at a time, in allocation order. Each slot
+is ranked by its kind, in the order free, clean, dirty. A slot is free when
+it is FREE and not held. A VALID slot is clean or dirty only when it is
+unpinned, not held by an entry and not named in the hold table, and any
+other slot is not a victim. Within a kind the slot with the largest age is
+taken, and ties go to the lower slot number. The age is a 5-bit count,
+saturating at 31, of the victims taken since a lookup, update or replay
+last matched the slot, so the choice is the least recently used slot,
+counted in allocations. The search is a tree of four registered stages, so
+it sees the slots as they stood up to four cycles earlier, and the kind of
+the slot found is checked again when it is taken. No victim is taken while
+an open at the head of stage 1 matches the slot found.
+
+A demand entry takes the slot found whatever its kind, and takes a dirty one
+only while no other eviction job waits for the write-back engine to accept
+it. A clean victim is reassigned at once (RESERVED). A dirty victim becomes
+EVICTING, its job goes to the write-back engine, and the entry waits until
+the frame has left the write-back port.
+
+A prefetch entry takes only a free or clean victim. When the slot found for
+it is dirty, the entry is marked as dropping for one cycle, in which every
+lane that matches it waits in stage 1, so that a merge made in the cycle
+before shows in its waiter count. An entry that still has no waiter is then
+freed without a fetch, and a lane that waited for it misses and allocates
+an entry of its own. An entry that has gained a waiter lost its prefetch
+flag at the merge, and its victim is chosen again as for a demand entry. A
+prefetch therefore starts no eviction and never holds up the entries
+allocated after it.
 
 At most one fetch is issued per cycle, in order of readiness. An entry in
 WAIT_FETCH issues its fetch only when all of the following hold.
@@ -334,7 +374,8 @@ described at the end of this section.
    a close queued behind it.
 7. A prefetch allocates only while at least four entries are free, only in
    a cycle with no demand allocation, and takes only a clean or free victim.
-   It is dropped rather than wait for a dirty one.
+   It is dropped rather than wait for a dirty one, unless a demand request
+   has merged onto it.
 8. A fill with a bad CRC is not installed, and its waiters are answered with
    code 1. A fill beat with no fetch outstanding is discarded and counted.
 9. A fetch is issued only once its slot is free, which for a dirty victim is
@@ -377,9 +418,11 @@ the design, and the table gives what the model finds without it.
      - Such a fetch is served after the release, and its frame is taken by a
        later fetch.
    * - A prefetch entry with no waiters that finds only dirty victims is
-       dropped.
-     - No error at this size. The rule is kept so that a prefetch can never
-       hold up the demand entries behind it.
+       dropped, and one with waiters takes a dirty victim.
+     - With every slot dirty, the prefetch entry waits for a clean victim
+       that never comes. Victims go in allocation order, so the demand
+       entries behind it wait too, and the requests merged onto it are never
+       answered.
 
 The model leaves out the PPA values of single LBAs (it tracks only whether
 each copy of a segment is the latest), the stage-1 pipeline with its lane
@@ -531,10 +574,15 @@ the domain sees the reset at several edges. That gives 4 core_clk cycles for
 core_rst_n, and 4 cycles of its own clock for the PHY-side domain of each
 other reset.
 
-The core copies of fill_rst_n and wb_rst_n need more. The last fetch issued
-before the core side sees fill_rst_n reaches the dispatcher port within four
-core_clk cycles of the fall, and it must reach the flash side before the pin
-rises, so that it is among the fetches dropped. With one cycle for a pin
+The core copies of fill_rst_n and wb_rst_n need more. The reset reaches the
+fetch issue through the two flops of its synchronizer, and a fetch then
+passes the fetch register of the miss table and the dispatcher port
+register. The last fetch issued before the core side sees fill_rst_n
+therefore leaves at the third core_clk edge after the fall, or at the fourth
+when the fall is close to an edge, so disp_fetch_valid can be 1 in the first
+four cycles after the fall. Its entry is aborted with the others, and the
+fetch must reach the flash side before the pin rises, so that it is among
+the fetches dropped. With one cycle for a pin
 that changes close to an edge and one cycle of margin, the reset must last 6
 core_clk cycles (46.2 ns), and wb_rst_n is held to the same length.
 
@@ -673,9 +721,10 @@ that within a lane each data bit and its clock differ by at most 0.5 ns from
 pin to capture, and by at most 0.8 ns across lanes, at both corners.
 fill_valid is held to the bounds of the lane beside it.
 
-The write-back output registers and wb_clk_out share one clock driver. The
-registers' leaves carry at most 8 loads each, and wb_clk_out passes a delay
-cell (about 0.32 ns at the slow corner) that matches their clock-to-output.
+The write-back domain has a tree of its own, whose leaves carry at most 8
+loads each. wb_clk_out leaves the same root through two delay cells and a
+port buffer, which place it within the window of the data at both corners
+(section 12.3).
 
 The grid has Metal1 rails, Metal5 horizontal straps, TopMetal1 vertical
 straps and TopMetal2 horizontal straps. The Metal5 straps cross the SRAMs'
@@ -738,9 +787,34 @@ The limit at the pins is ±0.5 ns between each data bit and wb_clk_out. The
 check carries the 0.30 ns setup uncertainty, so data may lag wb_clk_out by
 at most 0.20 ns, and the 0.05 ns hold uncertainty, so it may lead by at most
 0.45 ns. The window is therefore −0.45 to +0.20 ns, with its centre 0.125 ns
-on the leading side. Data would lag a plainly buffered wb_clk_out by 0.28
-to 0.41 ns at the slow corner, more than the 0.20 ns allowed, so the clock
-passes the matched delay cell and leaves the same driver as the registers.
+on the leading side.
+
+Data and clock leave on the same rising edge of wb_ref_clk. The data pass
+the output register's clock-to-output, the inverters that timing repair
+adds and the port buffer on each output pin, 0.54 to 0.68 ns at the slow
+corner. The delay cell of l2p_clock_out (about 0.32 ns) was sized for the
+clock-to-output alone, so with that cell by itself the data lag wb_clk_out
+by up to 0.33 ns and miss the window. The cells that make the difference exist
+only in the layout, so the RTL keeps its one cell and the layout adds the
+rest once the clock tree is built. A second sg13g2_dlygate4sd2_1 follows the
+first, and an sg13g2_buf_8 port buffer drives the pin, the same cell that
+drives the data pins. Clock and data then leave through the same output
+stage into the same load and track each other across corners. The three
+cells are kept out of timing repair.
+
+The table gives the data at the pins relative to wb_clk_out, derived from
+the setup and hold slacks of run 03 (clock tree and global routing), with
+placement parasitics and one corner loaded at a time. A positive value means that the
+data lag the clock. The figures are estimates until the routed block is
+signed off.
+
+=================================== ====== ============= ============
+Cells on wb_clk_out                 Corner Earliest bit  Latest bit
+=================================== ====== ============= ============
+one delay cell                      slow   +0.05 ns      +0.33 ns
+two delay cells and a port buffer   slow   −0.28 ns      +0.04 ns
+two delay cells and a port buffer   fast   −0.12 ns      +0.01 ns
+=================================== ====== ============= ============
 
 12.4 Crossings and milestones
 -----------------------------
