@@ -14,6 +14,18 @@ include tools/flow.mk
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
+# Stages follow their inputs' content and not their dates, since a checkout
+# laid anew dates every file afresh. A stamp holds a file's hash and is
+# written again only when the hash changes.
+STAMPS := $(BUILD)/stamps
+stamp = $(addprefix $(STAMPS)/,$(addsuffix .sha256,$(1)))
+
+.PHONY: FORCE
+.PRECIOUS: $(STAMPS)/%.sha256
+$(STAMPS)/%.sha256: % FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
 .PHONY: all
 all: place
 
@@ -23,12 +35,12 @@ all: place
 .PHONY: synth
 synth: $(BUILD)/synth/l2p_top.v
 
-$(BUILD)/synth/files.f: design.json
+$(BUILD)/synth/files.f: $(call stamp,design.json)
 	mkdir -p $(dir $@)
 	printf '%s\n' $(abspath $(RTL_FILES)) > $@
 
-$(BUILD)/synth/l2p_top.v: $(BUILD)/synth/files.f $(RTL_FILES) constraints/l2p_func.sdc tools/synth.tcl
-	$(call synthesize,$<,constraints/l2p_func.sdc,$@.tmp,$(BUILD)/synth/cells.txt,$(BUILD)/synth/synth.log)
+$(BUILD)/synth/l2p_top.v: $(call stamp,$(BUILD)/synth/files.f $(RTL_FILES) constraints/l2p_func.sdc tools/synth.tcl)
+	$(call synthesize,$(BUILD)/synth/files.f,constraints/l2p_func.sdc,$@.tmp,$(BUILD)/synth/cells.txt,$(BUILD)/synth/synth.log)
 	mv $@.tmp $@
 	tail -n 12 $(BUILD)/synth/synth.log
 
@@ -43,19 +55,19 @@ define stage
 .PHONY: $(1)
 $(1): $(BUILD)/$(1)/l2p_top.def
 
-$(BUILD)/$(1)/l2p_top.def: $(4) $(5) $(FLOW_FILES)
+$(BUILD)/$(1)/l2p_top.def: $(call stamp,$(4) $(5) $(FLOW_FILES))
 	$$(layout_flow) $(addprefix do-,$(2))
 	mkdir -p $(BUILD)/$(1)
 	L2P_DB=$(RESULTS)/$(3).odb L2P_DEF=$$@ $$(call layout_script,flow/write_def.tcl) \
 	  > $(BUILD)/$(1)/write_def.log 2>&1
 endef
 
-$(RESULTS)/1_2_yosys.v: $(BUILD)/synth/l2p_top.v constraints/l2p_func.sdc
+$(RESULTS)/1_2_yosys.v: $(call stamp,$(BUILD)/synth/l2p_top.v constraints/l2p_func.sdc)
 	mkdir -p $(RESULTS)
-	cp $< $@
+	cp $(BUILD)/synth/l2p_top.v $@
 	cp constraints/l2p_func.sdc $(RESULTS)/1_2_yosys.sdc
 
-$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v
+$(RESULTS)/1_synth.odb: $(call stamp,$(RESULTS)/1_2_yosys.v)
 	$(layout_flow) do-1_synth
 
 $(eval $(call stage,floorplan,2_1_floorplan,2_1_floorplan,$(RESULTS)/1_synth.odb,flow/keep_cells.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/tracks.tcl))
@@ -67,16 +79,16 @@ $(eval $(call stage,pins,3_2_place_iop,3_2_place_iop,$(BUILD)/scan/l2p_top.def,f
 $(eval $(call stage,global,3_3_place_gp,3_3_place_gp,$(BUILD)/pins/l2p_top.def,flow/test_trees.tcl))
 $(eval $(call stage,resize,3_4_place_resized,3_4_place_resized,$(BUILD)/global/l2p_top.def,))
 $(eval $(call stage,place,3_5_place_dp 3_place 3_place.sdc,3_place,$(BUILD)/resize/l2p_top.def,flow/place_repair.tcl))
-$(eval $(call stage,cts,4_1_cts 4_cts,4_cts,$(BUILD)/place/l2p_top.def,flow/cts_repair.tcl))
-$(eval $(call stage,groute,5_1_grt,5_1_grt,$(BUILD)/cts/l2p_top.def,flow/route_layers.tcl flow/macro_antennas.tcl))
-$(eval $(call stage,droute,5_2_route 5_3_fillcell 5_route 5_route.sdc,5_route,$(BUILD)/groute/l2p_top.def,))
+$(eval $(call stage,cts,4_1_cts 4_cts,4_cts,$(BUILD)/place/l2p_top.def,flow/clock.mk flow/cts_repair.tcl))
+$(eval $(call stage,groute,5_1_grt,5_1_grt,$(BUILD)/cts/l2p_top.def,flow/clock.mk flow/route.mk flow/route_layers.tcl flow/macro_antennas.tcl))
+$(eval $(call stage,droute,5_2_route 5_3_fillcell 5_route 5_route.sdc,5_route,$(BUILD)/groute/l2p_top.def,flow/clock.mk flow/route.mk))
 
 # Final: reports on the extracted layout and the GDS. The DEF is the flow's
 # own, written before extraction and streamed to the GDS, so the two agree.
 .PHONY: final
 final: $(BUILD)/final/l2p_top.gds
 
-$(BUILD)/final/l2p_top.gds: $(BUILD)/droute/l2p_top.def $(FLOW_FILES)
+$(BUILD)/final/l2p_top.gds: $(call stamp,$(BUILD)/droute/l2p_top.def $(FLOW_FILES) flow/clock.mk flow/route.mk)
 	$(layout_flow) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(layout_flow) do-gds
 	mkdir -p $(BUILD)/final

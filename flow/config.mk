@@ -122,16 +122,8 @@ export MAX_ROUTING_LAYER = Metal5
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# CTS_ARGS replaces the stock flags, so the fanout limit of 8 is repeated as a
-# cluster size. The skew bound leaves 0.1 ns of the 0.6 ns target to routing.
-# Clock nets keep the default rule, since repair after the tree is known to
-# stop on ruled clock nets (ODB-0445).
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.5 -apply_ndr none
-
-# Timing is repaired in flow/cts_repair.tcl, after the constraints are read
-# again against the built tree
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(L2P_ROOT)/flow/cts_repair.tcl
+# Tree settings stand apart, so that a change there leaves placement as it is
+include $(L2P_ROOT)/flow/clock.mk
 
 # ----------------------------------------------------------------------------
 # Timing repair after the clock tree
@@ -144,18 +136,8 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 
 # ----------------------------------------------------------------------------
-# Global routing
+# Routing
 # ----------------------------------------------------------------------------
-# Layer adjustments are set in flow/route_layers.tcl, after placement, so
-# that the placer keeps the floorplan's.
-export PRE_GLOBAL_ROUTE_TCL = $(L2P_ROOT)/flow/route_layers.tcl
-
-# Antenna repair after global routing, and again after detailed routing
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
-
-# ----------------------------------------------------------------------------
-# Detailed routing and fill
-# ----------------------------------------------------------------------------
-# Plain fill cells: the kit's decap cells break M1.b
-export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# Routing settings stand apart, so that a change there leaves the stages
+# before routing as they are
+include $(L2P_ROOT)/flow/route.mk
