@@ -20,6 +20,10 @@ Run    Commit       Stage reached      WNS (ns)    TNS (ns)   Hold    Overflow  
 03b                 clock tree         +0.06       0.00       +0.10                    2,117,739
 03c                 global route                                      75,667
 03d                 global route                                      33,211
+04a    (4)          global route (5)   -1.47       -1759.1
+04b    (4)          global route (5)   -0.57 (3)   -13.67               88,186
+04c    (4)          global route (5)   -0.61 (3)   -22.79               71,432
+04d    (4)          global route (5)   -0.46 (3)   -12.85               30,518
 =====  ===========  =================  ==========  =========  ======  ========  =====  ==================
 
 (1) All of it in the write-back output window against wb_clk_out, which
@@ -29,3 +33,8 @@ is judged only once the clock tree is built.
 commit, 0db7e36.
 
 (3) Worst slack over all groups, in the write-back output window.
+
+(4) Floorplan trials of run 04 on the RTL of d836b07, not committed.
+
+(5) Global routing of the placed database with the clock nets left out,
+slack after placement with ideal clocks.
