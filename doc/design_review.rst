@@ -117,7 +117,10 @@ and the bench run or flow run that covers it.
      - serious
      - wb_clk_out passes a delay cell matched to the registers'
        clock-to-output, from the same driver, whose leaves carry at most 8
-       loads. The window is budgeted as −0.45 to +0.20 ns.
+       loads. The window is budgeted as −0.45 to +0.20 ns. After the clock
+       tree the data also pass repair's inverters and a port buffer, so the
+       layout adds a second delay cell and a port buffer to wb_clk_out
+       (run 03b).
      - Sign-off output checks of wb_data and wb_valid against wb_clk_out at
        both corners, the fanout check, and the write-back skew report per
        lane at both corners.
@@ -230,3 +233,32 @@ design now handles.
      - A fetch is issued only once its slot is free, which for a dirty
        victim is after its frame has left the write-back port.
      - workload, fills
+
+
+3 Weaknesses found after the plan
+=================================
+
+Reading the RTL against the documents found the case below. It is
+documented and not fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - An open hits a word whose read has a double error. The update is
+       answered with code 0, its half is written, and the word is encoded
+       again with the other half as read. The double error is counted in
+       ECC_UNCORRECTABLE, but a later lookup of the other half gets code 0,
+       and its PPA is wrong when one of the two flipped bits lay in it.
+     - minor
+     - None. The requirements fix no behaviour for an update of such a word.
+       The counter reports it, and the behaviour is stated in the design
+       specification (section 4.4) and the interface.
+     - The testbench's reference model expects this behaviour. No test
+       shows the silent error of the other half.
