@@ -610,31 +610,35 @@ wb_rst_n    4 wb_ref_clk and 6 core_clk cycles 46.2 ns
 ------------
 
 The outline is a 2:1 rectangle with its long side east to west, at 62%
-starting utilization. The cell area is measured at the first synthesis, and
-the outline follows from it as below. It is the plan until the outline is
-frozen at RTL freeze.
+starting utilization. It is derived from the cell area of the RTL at its
+freeze, measured by synthesis of commit 7b0fd6c (106,519 cells), and the
+macros.
 
-- core area = (cell area + SRAM area) / 0.62
-- width = √(2 × core area), height = width / 2
+- core area = (cell area + macro area) / 0.62
+- height = √(core area / 2), rounded up to whole rows of 3.78 um
+- width = core area / height, rounded up to whole sites of 0.48 um
 
-The planned figures are listed below.
+The figures are listed below.
 
 =============================== ======================================== ================
 Item                            Derivation                               Result
 =============================== ======================================== ================
-cells (estimate)                105,000 × about 18 um²                   1.9 mm²
-single-port SRAM                12 × 784.48 um × 191.34 um               1.80 mm²
-two-port buffers                2 × 685.49 um × 219.77 um                0.30 mm²
-core at 62%                     (1.9 + 1.80 + 0.30) / 0.62               6.46 mm²
-width and height                √(2 × 6.46 mm²), and half of it          3,593 × 1,797 um
+cells                           synthesis, without the macros            1,565,070 um²
+single-port SRAM                12 × 784.48 um × 191.34 um               1,801,229 um²
+two-port buffers                2 × 685.49 um × 219.77 um                301,300 um²
+core at 62%                     3,667,599 um² / 0.62                     5,915,482 um²
+height                          √(5,915,482 um² / 2) = 1,719.80 um       455 rows, 1,719.90 um
+width                           5,915,482 um² / 1,719.90 um = 3,439.43   7,166 sites, 3,439.68 um
+core as laid out                3,439.68 × 1,719.90 um                   5,915,906 um²
+die                             core and a 30.24 um margin on each side  3,500.16 × 1,780.38 um
+die area                                                                 6,231,654 um²
 =============================== ======================================== ================
 
-The outline is therefore about 3,600 by 1,800 um, and the flow uses a core of
-3,600 by 1,799.28 um (476 rows of 3.78 um) with a margin of 20.16 um to the
-die edge. Note that each two-port
-buffer takes 0.15 mm², not the 0.12 mm² that the block implementation
-specification estimates. Every ten thousand cells more than planned adds
-about 0.29 mm² of core, or about 80 um of width.
+The starting utilization of the core as laid out is 62.0%. The margin is
+whole sites and rows, so that the rows start at the core edge. The layout
+is made at this outline from the freeze on. Each two-port buffer takes
+0.15 mm², not the 0.12 mm² that the block implementation specification
+estimates.
 
 10.2 Strips and bands
 ---------------------
@@ -656,15 +660,14 @@ B2       bank interface logic for S3 and S4, lane wiring   about 230 um
 S4       banks on the north core edge, pins facing south   191 um        R0
 ======== ================================================= ============= ===========
 
-The four strips take 765 um of the 1,799 um height and leave 1,034 um for the
+The four strips take 765 um of the 1,720 um height and leave 955 um for the
 bands. Band M is sized by the trackers. Their 48,000 cells at about 18 um²
 take 0.86 mm², which at 69% of a 2,433 um band needs 515 um, so M is about
 520 um. B1 and B2 are sized by the capture registers, which must lie within
 30 um of the DOUT pins of the two strips that face them, and by the lane
-wiring. The remaining 54 um are shared between B1 and B2 in the ratio of
-their planned heights, so each comes to about 257 um in the present outline.
-If NUM_STREAMS goes above 32, the
-detector also takes the west ends of B1 and B2.
+wiring. The 955 um are shared out in the ratio of the planned heights, to
+224, 506 and 224 um. The placer is free to put any unit in any band, since
+fences of the units in the bands were tried and routed worse (run 04).
 
 Metal1 to Metal4 are blocked over the macros, and only Metal5 runs east to
 west across a strip. A band of 230 um offers about 547 Metal3 tracks and,
