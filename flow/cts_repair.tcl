@@ -1,8 +1,202 @@
 # ============================================================================
-# cts_repair.tcl : timing repair against the built clock tree
+# cts_repair.tcl : tree balance and timing repair against the built clock tree
 # ============================================================================
+# ----------------------------------------------------------------------------
+# core_clk balance
+# ----------------------------------------------------------------------------
+# The tree builder makes the leaves of each tap of the trunk and of each
+# gated net on its own (flow/clock_trees.tcl), and balances none of them
+# against the others. Each tap, and each item of the gate nets, is delayed
+# by pairs of inverters in front of it until its registers meet the latest
+# of them. Pairs keep the rise and fall delays alike, which a chain of
+# buffers does not.
+proc loads_of {net} {
+  lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }
+}
+
+# Register and macro clock pins below a net, through buffers, inverters and
+# clock gates
+proc sinks_below {net} {
+  set found {}
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || ![regexp {^sg13g2_(buf|inv|slgcp)_} [[$inst getMaster] getName]]} {
+      lappend found $iterm
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { lappend found {*}[sinks_below [$pin getNet]] }
+    }
+  }
+  return $found
+}
+
+# The first loads below a gate net that are not the builder's cells
+proc items_below {net} {
+  set found {}
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] && ![string match core_clk_* [$inst getName]]} {
+      lappend found {*}[items_below [[$inst getFirstOutput] getNet]]
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc sta_pin {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Late arrival at the pins, both edges
+proc mean_arrival {iterms} {
+  set times {}
+  foreach iterm $iterms {
+    foreach edge {rise fall} {
+      set time [get_property [sta_pin $iterm] arrival_max_$edge]
+      if {$time ne ""} { lappend times $time }
+    }
+  }
+  if {![llength $times]} { return "" }
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+proc delay_pin {iterm pairs cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  set kept [list [$inst isDoNotTouch] [$net isDoNotTouch]]
+  set first $net
+  $inst setDoNotTouch 0
+  $net setDoNotTouch 0
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  for {set i 0} {$i < 2 * $pairs} {incr i} {
+    set name "core_clk_delay_[incr ::clock_delay_count]"
+    set inverter [odb::dbInst_create $block $master $name]
+    set out [odb::dbNet_create $block $name]
+    $out setSigType CLOCK
+    [$inverter findITerm A] connect $net
+    [$inverter findITerm Y] connect $out
+    $inverter setLocation $x $y
+    $inverter setPlacementStatus PLACED
+    $inverter setDoNotTouch 1
+    $iterm disconnect
+    $iterm connect $out
+    set net $out
+  }
+  $inst setDoNotTouch [lindex $kept 0]
+  $first setDoNotTouch [lindex $kept 1]
+}
+
+# Groups: the pin to delay and the registers that it moves
+set block [ord::get_db_block]
+set groups {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[string match core_clk_tap_* $name]} {
+    lappend groups [list [[[$net getFirstOutput] getInst] findITerm A] [sinks_below $net]]
+  } elseif {[string match core_clk_gates_* $name]} {
+    foreach item [items_below $net] {
+      set inst [$item getInst]
+      if {[[$inst getMaster] isBlock]} {
+        lappend groups [list $item [list $item]]
+        continue
+      }
+      set registers [lmap pin [sinks_below [[$inst getFirstOutput] getNet]] {
+        if {[[[$pin getInst] getMaster] isBlock]} continue
+        set pin
+      }]
+      lappend groups [list $item $registers]
+    }
+  }
+}
+if {![llength $groups]} {
+  utl::error FLW 990 "no core_clk taps found: the trunk of flow/clock_trees.tcl is missing"
+}
+
+# Each round delays every group short of the latest by whole pairs, at the
+# delay a pair gave that group in the round before. The new cells are
+# legalized before each measure, since legalizing moves them by up to 40 um.
+set pair_cell  sg13g2_inv_2
+set first_step 0.15
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_delay_count 0
+set means [lmap group $groups { mean_arrival [lindex $group 1] }]
+set steps [lmap group $groups { set first_step }]
+set typical $first_step
+for {set round 0} {$round < 4} {incr round} {
+  set target [tcl::mathfunc::max {*}[lsearch -all -inline -not $means ""]]
+  set added 0
+  set counts {}
+  foreach group $groups mean $means step $steps {
+    set count [expr {$mean eq "" ? 0 : int(($target - $mean) / $step)}]
+    if {$count > 0} {
+      delay_pin [lindex $group 0] $count $pair_cell
+      incr added $count
+    }
+    lappend counts $count
+  }
+  if {!$added} break
+  detailed_placement
+  estimate_parasitics -placement
+  set after [lmap group $groups { mean_arrival [lindex $group 1] }]
+  set measured {}
+  foreach mean $means new $after count $counts {
+    if {$count > 0} { lappend measured [expr {($new - $mean) / $count}] }
+  }
+  set typical [lindex [lsort -real $measured] [expr {[llength $measured] / 2}]]
+  set steps [lmap mean $means new $after count $counts {
+    expr {$count > 2 ? ($new - $mean) / $count : $typical}
+  }]
+  set means $after
+  utl::info FLW 991 [format "balance round %d: %d inverter pairs of %.3f ns, groups %.3f to %.3f ns" \
+    $round $added $typical [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+# Each SRAM clock pin shares its gate level with its read-capture registers
+# and so leads them by their leaf tree. It is delayed to lead them by
+# sram_lead alone: the read takes most of the cycle and keeps the lead,
+# while the addresses and data get back the rest.
+set sram_lead 0.20
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach clock [$inst getITerms] {
+    if {![string match *_CLK [[$clock getMTerm] getName]] || [$clock getNet] eq "NULL"} continue
+    set clocks [lmap found [get_property [sta_pin $clock] clocks] { get_property $found name }]
+    if {"core_clk" ni $clocks} continue
+    set prefix [string index [[$clock getMTerm] getName] 0]
+    set readers {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || ![string match ${prefix}_DOUT* [[$iterm getMTerm] getName]]} continue
+      if {[$iterm getNet] eq "NULL"} continue
+      foreach load [loads_of [$iterm getNet]] {
+        set flop_clock [[$load getInst] findITerm CLK]
+        if {[[$load getMTerm] getName] eq "D" && $flop_clock ne "NULL"} { lappend readers $flop_clock }
+      }
+    }
+    if {![llength $readers]} continue
+    set short [expr {[mean_arrival $readers] - $sram_lead - [mean_arrival [list $clock]]}]
+    set pairs [expr {int($short / $typical + 0.5)}]
+    if {$pairs > 0} { delay_pin $clock $pairs $pair_cell }
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 992 "$::clock_delay_count delay inverters on core_clk"
+
+# ----------------------------------------------------------------------------
+# Constraints against the tree
+# ----------------------------------------------------------------------------
 # Port delays count from the mean arrival at the registers, which the
-# constraints find only once the tree is built and the clocks propagated.
+# constraints find only once the tree is built and balanced.
 set ::clock_tree_built 1
 read_sdc $::env(L2P_FUNC_SDC)
 
