@@ -15,7 +15,7 @@ set lane_cell   sg13g2_inv_4
 set trunk_pitch 900.0
 
 # ----------------------------------------------------------------------------
-# Helpers
+# Pins and places
 # ----------------------------------------------------------------------------
 proc microns {value} {
   expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}

@@ -35,5 +35,11 @@ step early            make early
 step floorplan        make check
 step floorplan-bad    bash -c '! make check CHECK_CONFIG=tests/cases/floorplan_bad_settings.mk'
 
+# Own checks of the placed netlist, each with its self-test
+step scan-sim              make scan-sim CHECK_STAGE=place
+step scan-sim-selftest     make scan-sim-selftest CHECK_STAGE=place
+step equivalence           make equivalence CHECK_STAGE=place
+step equivalence-selftest  make equivalence-selftest CHECK_STAGE=place
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
