@@ -12,6 +12,7 @@ module l2p_tb;
   // Design and PHY models
   // ==========================================================================
   logic           core_clk;
+  logic           fill_clk_free;
   logic           fill_clk;
   logic           wb_ref_clk;
   logic           scan_clk;
@@ -35,6 +36,8 @@ module l2p_tb;
   logic [23:0]    disp_fetch_segment;
   logic [31:0]    fill_data;
   logic           fill_valid;
+  logic [31:0]    phy_fill_data;
+  logic           phy_fill_valid;
   logic [31:0]    wb_data;
   logic           wb_valid;
   logic           wb_clk_out;
@@ -42,6 +45,10 @@ module l2p_tb;
   assign core_rst_n = core_rst_pin;
   assign fill_rst_n = fill_rst_pin;
   assign wb_rst_n   = wb_rst_pin;
+
+  // The shift-mode sequence stops fill_clk, switches scan_clk on and drives
+  // the fill port itself
+  assign fill_clk = fill_clk_free & fill_clock_run;
 
   l2p_top dut (
     .core_clk           (core_clk),
@@ -80,8 +87,8 @@ module l2p_tb;
     .fill_rst_n    (fill_rst_n),
     .fetch_valid   (disp_fetch_valid),
     .fetch_segment (disp_fetch_segment),
-    .fill_data     (fill_data),
-    .fill_valid    (fill_valid)
+    .fill_data     (phy_fill_data),
+    .fill_valid    (phy_fill_valid)
   );
 
   l2p_tb_wb_phy u_wb (
@@ -119,28 +126,58 @@ module l2p_tb;
   endfunction
 
   initial begin
-    core_clk     = 1'b0;
-    fill_clk     = 1'b0;
-    wb_ref_clk   = 1'b0;
-    scan_clk     = 1'b0;
-    scan_mode    = 1'b0;
-    scan_en      = 1'b0;
-    scan_in      = '0;
-    core_rst_pin = 1'b0;
-    fill_rst_pin = 1'b0;
-    wb_rst_pin   = 1'b0;
+    core_clk      = 1'b0;
+    fill_clk_free = 1'b0;
+    wb_ref_clk    = 1'b0;
+    scan_mode     = 1'b0;
+    scan_en       = 1'b0;
+    scan_in       = '0;
+    core_rst_pin  = 1'b0;
+    fill_rst_pin  = 1'b0;
+    wb_rst_pin    = 1'b0;
     read_options();
     fork
       forever #(core_period / 2.0) core_clk = ~core_clk;
       begin
         #(fill_phase);
-        forever #(fill_period / 2.0) fill_clk = ~fill_clk;
+        forever #(fill_period / 2.0) fill_clk_free = ~fill_clk_free;
       end
       begin
         #(wb_phase);
         forever #(wb_period / 2.0) wb_ref_clk = ~wb_ref_clk;
       end
     join_none
+  end
+
+  // scan_clk runs only while the shift-mode sequence asks for it
+  initial begin
+    scan_clk = 1'b0;
+    forever begin
+      wait (scan_clock_on);
+      #(scan_period / 2.0);
+      scan_clk = 1'b1;
+      -> scan_rise;
+      #(scan_period / 2.0);
+      scan_clk = 1'b0;
+      -> scan_fall;
+    end
+  end
+
+  // The fill port carries the flash PHY model, or in shift mode the beat that
+  // the sequence set up half a period ahead, from a quarter period after the rise
+  always @(phy_fill_valid or phy_fill_data) begin
+    if (!scan_fill_on) begin
+      fill_valid = phy_fill_valid;
+      fill_data  = phy_fill_data;
+    end
+  end
+
+  always @(posedge scan_clk) begin
+    #(scan_period / 4.0);
+    if (scan_fill_on) begin
+      fill_valid = scan_fill_valid;
+      fill_data  = scan_fill_data;
+    end
   end
 
   always @(posedge fill_clk) begin
@@ -155,6 +192,13 @@ module l2p_tb;
 
   always @(negedge wb_clk_out)
     -> wb_fall;
+
+  always @(cmd_ready or disp_valid or disp_ppa or disp_status) begin
+    cmd_ready_now   = cmd_ready;
+    disp_valid_now  = disp_valid;
+    disp_ppa_now    = disp_ppa[27:0];
+    disp_status_now = disp_status[1:0];
+  end
 
   always @(wb_valid or wb_data) begin
     wb_valid_now = wb_valid;
@@ -295,30 +339,43 @@ module l2p_tb;
   endfunction
 
   // Inputs change on the falling edge; cmd_ready is registered, so its value
-  // now tells whether the beat presented now transfers at the next rising edge
+  // now tells whether the beat presented now transfers at the next rising edge.
+  // While the shift-mode sequence owns the port, it decides on scan_clk and
+  // its values are only copied here.
   always @(negedge core_clk) begin
-    monitor_outputs();
-    if (!presenting && beat_queue.size() > 0) begin
-      current = beat_queue.pop_front();
-      assign_tags(current);
-      presenting = 1;
-    end
-    if (presenting) begin
-      cmd_valid      = 1'b1;
-      cmd_type       = current.kind;
-      cmd_lane_valid = current.lanes;
-      cmd_data       = current.data;
-      if (cmd_ready === 1'b1) begin
-        accept_beat(current);
-        presenting = 0;
-      end else begin
-        stall_cycles++;
-      end
+    // scan_mode changes only on this edge, with core_clk, scan_clk and the
+    // stopped fill_clk all low. The simulator settles the clock muxes of the
+    // netlist again only in a time step with a clock edge.
+    scan_mode = scan_mode_pin;
+    if (scan_port_on) begin
+      cmd_valid      = scan_cmd_valid;
+      cmd_type       = scan_cmd_type;
+      cmd_lane_valid = 4'b0000;
+      cmd_data       = scan_cmd_data;
     end else begin
-      cmd_valid      = 1'b0;
-      cmd_type       = 2'($urandom);
-      cmd_lane_valid = 4'($urandom);
-      cmd_data       = {$urandom, $urandom, $urandom, $urandom, $urandom};
+      monitor_outputs();
+      if (!presenting && beat_queue.size() > 0) begin
+        current = beat_queue.pop_front();
+        assign_tags(current);
+        presenting = 1;
+      end
+      if (presenting) begin
+        cmd_valid      = 1'b1;
+        cmd_type       = current.kind;
+        cmd_lane_valid = current.lanes;
+        cmd_data       = current.data;
+        if (cmd_ready === 1'b1) begin
+          accept_beat(current);
+          presenting = 0;
+        end else begin
+          stall_cycles++;
+        end
+      end else begin
+        cmd_valid      = 1'b0;
+        cmd_type       = 2'($urandom);
+        cmd_lane_valid = 4'($urandom);
+        cmd_data       = {$urandom, $urandom, $urandom, $urandom, $urandom};
+      end
     end
     -> core_fall;
   end

@@ -30,6 +30,27 @@ package l2p_tb_env;
   int   seed;
 
   // ==========================================================================
+  // Shift-mode clocks and port
+  // ==========================================================================
+  real        scan_period = 40.0;
+  bit         scan_mode_pin;
+  bit         scan_clock_on;
+  event       scan_rise;
+  event       scan_fall;
+  bit         fill_clock_run = 1'b1;
+  bit         scan_fill_on;
+  bit         scan_fill_valid;
+  bit [31:0]  scan_fill_data;
+  bit         scan_port_on;
+  bit         cmd_ready_now;
+  bit [3:0]   disp_valid_now;
+  bit [27:0]  disp_ppa_now;
+  bit [1:0]   disp_status_now;
+  bit         scan_cmd_valid;
+  bit [1:0]   scan_cmd_type;
+  bit [159:0] scan_cmd_data;
+
+  // ==========================================================================
   // Command driver queue
   // ==========================================================================
   typedef struct {
@@ -512,6 +533,19 @@ package l2p_tb_env;
       end
     endtask
 
+    // One lookup in each segment from first to last
+    task touch_segments(bit [23:0] first, bit [23:0] last);
+      for (int j = 0; j <= int'(last - first); j++)
+        void'(lookup(lba_at(first + 24'(j), 5 * j), j % 4, ST_OK));
+    endtask
+
+    // Every LBA of a segment, four lanes a beat
+    task sweep_segment(bit [23:0] segment);
+      for (int j = 0; j < 64; j++)
+        lookup_beat(lba_at(segment, 4 * j), lba_at(segment, 4 * j + 1), lba_at(segment, 4 * j + 2),
+                    lba_at(segment, 4 * j + 3), 4'b1111, ST_OK);
+    endtask
+
     // Latency of a response, in core cycles from the accepting edge
     function longint latency_of(int id);
       return result_latency.exists(id) ? result_latency[id] : 0;
@@ -685,6 +719,7 @@ package l2p_tb_env;
 
     task test_conflicts();
       longint stalls;
+      int     id;
       load_segments(24'h000010, 3, 0);
 
       // R3: four rows of one bank, served one a cycle
@@ -751,6 +786,36 @@ package l2p_tb_env;
         end
         wait_quiet();
       end
+
+      // Three misses and a fourth take the next four free slots in lane order,
+      // so the fourth shares its slot group, and so its banks, with the first.
+      // Bursts of update writes on one bank of the first hold a write of the
+      // fourth's fill back while the next arrives, and fill writes queue in
+      // the map cache. Every word of the fill must still reach its own bank
+      // and row. The prefetch is off, so that no candidate takes a slot.
+      id = config_access(8'h00, 1'b1, 28'h0);
+      for (int round = 0; round < 3; round++) begin
+        bit [23:0] first;
+        bit [23:0] filled;
+        first  = 24'h30 + 24'(8 * round);
+        filled = first + 24'd3;
+        lookup_beat(lba_at(first, 0), lba_at(first + 24'd1, 0), lba_at(first + 24'd2, 0), lba_at(filled, 0),
+                    4'b1111, ST_OK);
+        while (!(phy_sending && phy_beat >= 2 && fetched(filled) && phy_queue.size() == 0))
+          @(fill_rise);
+        for (int i = 0; i < 48 && phy_sending; i++) begin
+          for (int k = 0; k < 3; k++)
+            void'(open(lba_at(first, 8 * (i % 8) + 64 * k + 2 * (i % 4) + k % 2), random_ppa(), ST_OK));
+          for (int k = 0; k < 3; k++)
+            void'(close(lba_at(first, 0), ST_OK));
+          while (beat_queue.size() > 2)
+            @(core_fall);
+        end
+        wait_quiet();
+        sweep_segment(filled);
+        wait_quiet();
+      end
+      id = config_access(8'h00, 1'b1, 28'h3);
 
       // Read-modify-writes take banks ahead of lookups
       for (int i = 0; i < 20; i++) begin
@@ -1117,6 +1182,103 @@ package l2p_tb_env;
       wait_quiet();
       check_status_register(resident + 1, 0, 0, 0);
       check_counters();
+      scan_clock_fill(9);
+    endtask
+
+    // ========================================================================
+    // Clock roots in shift mode
+    // ========================================================================
+    // With scan_mode at 1 every domain takes scan_clk, 25 MHz here, while
+    // fill_clk stands still. Fill beats driven on scan_clk then reach the fill
+    // reader and, with no fetch outstanding, each counts as a protocol error,
+    // which a configuration read on scan_clk returns. scan_en stays 0, so the
+    // clock gates work as in functional mode. The resets are asserted
+    // together before the return to functional mode.
+    task scan_clock_fill(int beats);
+      bit [27:0] value;
+      int        status;
+      bit        answered;
+      wait_quiet();
+
+      // fill_clk stops low, then the roots move to scan_clk while both are low
+      @(fill_rise);
+      #(fill_period / 2.0 + 0.5);
+      fill_clock_run = 1'b0;
+      scan_cmd_valid = 1'b0;
+      scan_port_on   = 1'b1;
+      @(core_fall);
+      #(0.5);
+      scan_mode_pin = 1'b1;
+      scan_fill_on  = 1'b1;
+      scan_clock_on = 1'b1;
+      repeat (4)
+        @(scan_fall);
+
+      // Each beat is set up on a falling edge and driven after the next rise
+      for (int beat = 0; beat < beats; beat++) begin
+        @(scan_fall);
+        scan_fill_valid = 1'b1;
+        scan_fill_data  = $urandom;
+        if (beat % 3 == 1) begin
+          @(scan_fall);
+          scan_fill_valid = 1'b0;
+        end
+      end
+      @(scan_fall);
+      scan_fill_valid = 1'b0;
+      repeat (20)
+        @(scan_fall);
+
+      // PROTOCOL_ERRORS read on scan_clk, with the port handshake of the driver
+      @(scan_fall);
+      scan_cmd_type      = 2'd2;
+      scan_cmd_data      = '0;
+      scan_cmd_data[7:0] = 8'h04;
+      scan_cmd_valid     = 1'b1;
+      while (cmd_ready_now !== 1'b1)
+        @(scan_fall);
+      @(scan_fall);
+      scan_cmd_valid = 1'b0;
+      answered = 0;
+      repeat (20) begin
+        if (!answered && disp_valid_now[0] === 1'b1) begin
+          answered = 1;
+          value    = disp_ppa_now[27:0];
+          status   = int'(disp_status_now[1:0]);
+        end
+        @(scan_fall);
+      end
+      if (!answered)
+        report_error("no response to the PROTOCOL_ERRORS read on scan_clk");
+      else if (status != ST_OK || value != 28'(beats))
+        report_error($sformatf("PROTOCOL_ERRORS reads %0d status %0d on scan_clk, expected %0d after fill beats on scan_clk",
+                               value, status, beats));
+
+      // Resets asserted together, then functional clocks again
+      away_from_edges();
+      core_rst_pin = 1'b0;
+      fill_rst_pin = 1'b0;
+      wb_rst_pin   = 1'b0;
+      repeat (3)
+        @(scan_fall);
+      scan_clock_on = 1'b0;
+      @(scan_fall);
+      @(core_fall);
+      #(0.5);
+      scan_fill_on   = 1'b0;
+      scan_mode_pin  = 1'b0;
+      scan_port_on   = 1'b0;
+      fill_clock_run = 1'b1;
+      #(fill_reset_ns);
+      away_from_edges();
+      core_rst_pin = 1'b1;
+      fill_rst_pin = 1'b1;
+      wb_rst_pin   = 1'b1;
+      wait_quiet();
+      void'(lookup(lba_at(24'h000980, 7), 2, ST_OK));
+      wait_quiet();
+      check_config(8'h00, 28'h3, "CONTROL after shift-mode clocking");
+      check_counters();
     endtask
 
     // ========================================================================
@@ -1237,6 +1399,36 @@ package l2p_tb_env;
       end
       wait_quiet();
       forbidden_fetch.delete();
+
+      // A run of segments, each streamed by the next tracker in turn at depth
+      // 3. The first two candidates of a stream are resident or in flight and
+      // dropped, so only a tracker whose last segment prefetched has moved
+      // two ahead offers the third, which is fetched. With one replacement a
+      // stream, 34 streams reach every tracker.
+      id = config_access(8'h00, 1'b1, 28'h5);
+      for (int i = 0; i < 3; i++)
+        void'(lookup(lba_at(base + 24'h90 + 24'(i), 0), i, ST_OK));
+      wait_quiet();
+      for (int t = 0; t < 34; t++) begin
+        bit [23:0] segment;
+        int        waited;
+        segment = base + 24'h90 + 24'(t);
+        for (int j = 0; j < 3; j++)
+          lookup_beat(lba_at(segment, 16 + 4 * j), lba_at(segment, 17 + 4 * j), lba_at(segment, 18 + 4 * j),
+                      lba_at(segment, 19 + 4 * j), 4'b1111, ST_OK);
+        waited = 0;
+        while (!fetched(segment + 24'd3) && waited < 100) begin
+          @(core_fall);
+          waited++;
+        end
+        expect_fetched(segment + 24'd3, 1, $sformatf("stream %0d at depth 3", t));
+        expect_fetched(segment + 24'd4, 0, $sformatf("stream %0d at depth 3", t));
+        while (phy_queue.size() > 0)
+          @(core_fall);
+      end
+      wait_quiet();
+      id = config_access(8'h00, 1'b1, 28'h3);
+      wait_done(id);
 
       check_counters();
     endtask
@@ -1437,12 +1629,78 @@ package l2p_tb_env;
       int        frames;
       int        fetches;
       int        abandoned;
+      int        id;
       longint    resent_end;
       base = 24'h001400;
 
+      // The 48 segments fill the free slots in order, so segment base + s sits
+      // in slot s. Slot 11 is made the least recently used, then opened and
+      // closed behind two other opens, so that its update write is the third
+      // one outstanding when a miss takes a victim. A slot named in the hold
+      // table is not a victim, and once the hold has gone slot 11 is no longer
+      // the oldest, so the frame that leaves is that of slot 0.
+      load_segments(base, 48, 1);
+      id = config_access(8'h00, 1'b1, 28'h0);
+      for (int j = 0; j < 12; j++)
+        lookup_beat(lba_at(base + 24'(4 * j), 3 * j), lba_at(base + 24'(4 * j + 1), 3 * j),
+                    lba_at(base + 24'(4 * j + 2), 3 * j), lba_at(base + 24'(4 * j + 3), 3 * j),
+                    4'b1111 & ~(4'(j == 2) << 3), ST_OK);
+      wait_quiet();
+      frames = wb_frames;
+      void'(open(lba_at(base + 24'd20, 8'h31), random_ppa(), ST_OK));
+      void'(open(lba_at(base + 24'd21, 8'h31), random_ppa(), ST_OK));
+      void'(open(lba_at(base + 24'd11, 8'h31), random_ppa(), ST_OK));
+      void'(close(lba_at(base + 24'd11, 8'h44), ST_OK));
+      void'(lookup(lba_at(base + 24'h78, 0), 1, ST_OK));
+      void'(close(lba_at(base + 24'd20, 8'h31), ST_OK));
+      void'(close(lba_at(base + 24'd21, 8'h31), ST_OK));
+      wait_quiet();
+      if (wb_frames != frames + 1 || !frame_seen(base) || frame_seen(base + 24'd11))
+        report_error("the victim was not slot 0 after slot 11 left the hold table");
+
+      // Misses queue for victims behind the two eviction jobs. The first miss
+      // takes the one clean slot, slot 0, and an open and a close merged onto
+      // it leave slot 0 dirty when its entry is freed. Eight later misses wait
+      // in victim order meanwhile, and the flash side holds their fills back.
+      // The other resident slots are then looked up, so that the next victim
+      // is slot 0 again, and a last miss takes the freed entry and waits in
+      // victim order while slot 0 is written back.
+      touch_segments(base + 24'd1, base + 24'd47);
+      wait_quiet();
+      phy_latency_min = 0;
+      phy_latency_max = 0;
+      void'(lookup(lba_at(base + 24'h79, 0), 0, ST_OK));
+      void'(open(lba_at(base + 24'h79, 8'h20), random_ppa(), ST_OK));
+      id = close(lba_at(base + 24'h79, 8'h20), ST_OK);
+      lookup_beat(lba_at(base + 24'h7A, 0), lba_at(base + 24'h7B, 0), lba_at(base + 24'h7C, 0),
+                  lba_at(base + 24'h7D, 0), 4'b1111, ST_OK);
+      lookup_beat(lba_at(base + 24'h7E, 0), lba_at(base + 24'h7F, 0), lba_at(base + 24'h80, 0),
+                  lba_at(base + 24'h81, 0), 4'b1111, ST_OK);
+      wait_fill_beat(1);
+      phy_latency_min = 1200;
+      phy_latency_max = 1200;
+      wait_done(id);
+      wait_cycles(10);
+      touch_segments(base + 24'd4, base + 24'd47);
+      void'(lookup(lba_at(base + 24'h79, 9), 0, ST_OK));
+      wait_cycles(20);
+      id = lookup(lba_at(base + 24'h82, 0), 2, ST_OK);
+      while (!fetched(base + 24'h7A))
+        @(core_fall);
+      wait_cycles(20);
+      phy_latency_min = 2;
+      phy_latency_max = 12;
+      wait_done(id, 12000);
+      wait_quiet();
+      if (!frame_seen(base + 24'h79))
+        report_error("the updated segment in slot 0 was not the next victim");
+      for (int i = 0; i < 9; i++)
+        make_dirty(base + 24'h7A + 24'(i));
+      id = config_access(8'h00, 1'b1, 28'h3);
+      wait_done(id);
+
       // With every slot dirty a prefetch candidate finds no victim and is
       // dropped; nothing is written back for it
-      load_segments(base, 48, 1);
       frames = wb_frames;
       forbidden_fetch[base + 24'd48] = now;
       forbidden_fetch[base + 24'd49] = now;
@@ -1569,6 +1827,12 @@ package l2p_tb_env;
       wait_quiet();
       if (wb_frames < frames + 4)
         report_error($sformatf("%0d frames for four dirty misses", wb_frames - frames));
+
+      // Fill writes held back behind update writes queue up in the map cache,
+      // and every word of the four fills must have reached its own bank and row
+      for (int i = 0; i < 4; i++)
+        sweep_segment(base + 24'h64 + 24'(i));
+      wait_quiet();
       for (int i = 0; i < 4; i++)
         make_dirty(base + 24'h64 + 24'(i));
 

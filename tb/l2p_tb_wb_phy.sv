@@ -61,6 +61,61 @@ module l2p_tb_wb_phy (
   end
 
   // ==========================================================================
+  // Launch edge of wb_data and wb_valid
+  // ==========================================================================
+  // The output constraints take wb_data and wb_valid as launched with the
+  // rising edge of wb_clk_out that leaves beside them, so each change of
+  // either must fall in the time step of such an edge. +wb_clk_skew_ps=N
+  // delays the clock as this check sees it, which must make it fail.
+  real     clock_skew;
+  logic    clock_seen;
+  realtime rise_time;
+  realtime change_time;
+  bit      change_open;
+
+  initial begin
+    int skew_ps;
+    if (!$value$plusargs("wb_clk_skew_ps=%d", skew_ps))
+      skew_ps = 0;
+    clock_skew  = real'(skew_ps) / 1000.0;
+    clock_seen  = 1'b0;
+    rise_time   = -1.0;
+    change_time = -1.0;
+    change_open = 0;
+  end
+
+  always @(wb_clk_out) begin
+    if (clock_skew > 0.0)
+      clock_seen <= #(clock_skew) wb_clk_out;
+    else
+      clock_seen = wb_clk_out;
+  end
+
+  function automatic void check_launch();
+    assert (!change_open || change_time == $realtime)
+      else begin
+        $error("wb_data or wb_valid changed at %0.3f ns with no rising edge of wb_clk_out", change_time);
+        report_error($sformatf("write-back output change at %0.3f ns off the wb_clk_out edge", change_time));
+      end
+    change_open = 0;
+  endfunction
+
+  always @(posedge clock_seen) begin
+    check_launch();
+    rise_time = $realtime;
+  end
+
+  always @(wb_data or wb_valid) begin
+    if (armed) begin
+      check_launch();
+      if (rise_time != $realtime) begin
+        change_open = 1;
+        change_time = $realtime;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Frame capture
   // ==========================================================================
   function automatic void finish_frame();
