@@ -5,6 +5,10 @@
 Runs
 ====
 
+The RTL is frozen at commit 7b0fd6c, whose synthesis gives the outline of
+the design specification, section 10.1. Later RTL changes need a reason
+from a report, a review row or a failing test.
+
 Each run is listed with the stage it reached and its figures at the slow
 corner in the functional mode. Slack is core_clk's unless stated; hold,
 overflow and DRC count are blank where the stage does not give them.
@@ -24,6 +28,8 @@ Run    Commit       Stage reached      WNS (ns)    TNS (ns)   Hold    Overflow  
 04b    (4)          global route (5)   -0.57 (3)   -13.67               88,186
 04c    (4)          global route (5)   -0.61 (3)   -22.79               71,432
 04d    (4)          global route (5)   -0.46 (3)   -12.85               30,518
+05     5813e74      clock tree         +0.165      0.00       +0.164
+06     026a6e5      detailed route                                    32,859
 =====  ===========  =================  ==========  =========  ======  ========  =====  ==================
 
 (1) All of it in the write-back output window against wb_clk_out, which

@@ -10,13 +10,19 @@ source-synchronous port. It is one flat block, l2p_top, in IHP SG13G2 at
 
 ![Placed l2p: four strips of three banks, the fill and write-back rings at the east corners](doc/images/l2p_placement.png)
 
-**Status: not signed off.** The RTL passes its testbench and coverage under
-the sign-off command, and the full-size layout is placed with scan, meets
-the placement bar and has its clock trees built. Global routing overflows,
-because the nets that leave band M can cross the SRAM strips only in the
-40 um channels, so the floorplan must change before detailed routing. No
-routed layout, GDS or whole sign-off run exists yet. The open items stand
-in `signoff/pending`.
+**Status: not signed off.** The RTL is frozen at commit 7b0fd6c: it passes
+its testbench, coverage and mutant checks under the sign-off command, and
+the outline is derived from its measured cell area (design specification,
+section 10.1). The full-size layout is placed with scan and has its designed
+clock trees at the tree stage (run 05). The first detailed route, on the
+stock tree, does not close: global routing overflows in the first macro
+channel of strips S2 and S3, over the strips and in the west region, and
+the detailed router is left with violations (run 06). No clean routed
+layout or whole sign-off run exists yet. The open items stand in
+`signoff/pending`.
+
+RTL freeze: later RTL changes need a reason from a report, a review row or
+a failing test.
 
 ## Targets and results
 
@@ -26,25 +32,31 @@ Each figure names the run that made it (`runs/table.rst`) and its commit.
 |---|---|---|---|---|
 | Hit throughput (conflict-free hits) | >= 4,000 lookups / 1,000 cycles | 4,000 | bench workload, 6beaa30 | met |
 | Hit latency, west to east port register | <= 8 cycles | 6 | bench workload, 6beaa30 | met |
-| Bench runs, time | 12 runs, < 40 s | 12 runs, 27.1 s | bench, 6beaa30 | met |
-| Coverage of lines and branches | >= 90% | about 99% | bench, 6beaa30 | met |
-| Mutants caught, all modules | >= 26 of 30 | 23 of 30 | mutants, 6beaa30 | open |
+| Bench runs, time | 12 runs, < 40 s | 12 runs, 31.5 s | bench, b2c8227 | met |
+| Coverage of lines and branches | >= 90% | 99.7% / 99.6% | coverage, b2c8227 | met |
+| Mutants caught, all modules | >= 26 of 30 | 27 of 30 (control draw 17 of 20) | mutants, b2c8227 | met |
 | Cells (planned 105,000, ceiling 210,000) | <= 315,000 synthesized | 106,519 | run 02c, 0db7e36 | met |
 | Placed setup slack, core_clk, slow corner | >= -0.385 ns | +0.06 ns | run 02c, 0db7e36 | met |
-| Starting utilization | 62% | 62.0% at synthesis, 70.5% placed, 71.2% after the tree | runs 02c, 03b | met |
-| core_clk skew / insertion delay | 0.6 / 3.0 ns | 0.503 / 2.858 ns (own report, slow, before routing) | run 03b, 8bdd860 | met before routing |
-| fill_clk insertion delay | 2.7 ns | 1.180 ns (own report, slow) | run 03b, 8bdd860 | met before routing |
-| Fill lane skew, within / across lanes | 0.5 / 0.8 ns | -1.02 / 0.113 ns at slow, 0.443 at fast | run 03b, 8bdd860 | open |
-| Write-back data-to-clock skew per lane | within +-0.5 ns | -0.231 to -0.037 ns, slow and fast | run 03b, 8bdd860 | met before routing |
-| Setup / hold after the clock tree, func, slow | >= 0 ns | +0.06 / +0.10 ns (flow's estimate) | run 03b, 8bdd860 | met before routing |
-| Global routing overflow | 0 | 33,211 | run 03d, 8bdd860 | open |
-| Setup and hold in func and shift, both corners, extracted | >= 0 ns | not routed yet | | open |
-| Static IR drop per rail | <= 3% | not routed yet | | open |
-| DRC, LVS, antennas | clean | not routed yet | | open |
+| Starting utilization | 62% | 62.0% at synthesis, 71.5% after the tree | runs 01, 05 | met |
+| core_clk skew / insertion delay | 0.6 / 3.0 ns | 0.311 / 2.418 ns (own report, slow, tree stage) | run 05, 5813e74 | met before routing |
+| fill_clk insertion delay | 2.7 ns | 0.802 ns (own report, slow, tree stage) | run 05, 5813e74 | met before routing |
+| Fill lane skew, within / across lanes | 0.5 / 0.8 ns | -0.37 / 0.074 ns slow, -0.16 / 0.034 fast | run 05, 5813e74 | met before routing |
+| Write-back data-to-clock skew per lane | within +-0.5 ns | -0.22 to -0.02 ns, slow and fast | run 05, 5813e74 | met before routing |
+| Setup / hold after the tree, func | >= 0 ns | +0.165 / +0.164 slow, +0.188 / +0.087 fast | run 05, 5813e74 | met before routing |
+| Hold after the tree, shift | >= 0 ns | -0.76 slow, -0.43 fast | run 05, 5813e74 | open |
+| Global routing overflow | 0 | 32,859 | run 06, 026a6e5 | open |
+| Detailed routing violations | 0 | see run 06 | run 06, 026a6e5 | open |
+| Setup and hold in func and shift, both corners, extracted | >= 0 ns | not signed off | | open |
+| Static IR drop per rail | <= 3% | not signed off | | open |
+| DRC, LVS, antennas | clean | not signed off | | open |
 
-The clock figures come from the project's own reports on the clock-tree
-database with placement parasitics, not from sign-off. The throughput and latency figures rest
-on the kit's behavioural SRAM model.
+The clock figures come from the project's own reports on the tree-stage
+database with placement parasitics, not from sign-off. The throughput and
+latency figures rest on the kit's behavioural SRAM model. Three mutants
+survive because no stimulus can reach them: the eviction phase of miss
+entry 0 (the wrong index ORs to the same value), a staged word bit of the
+write-back queue (its compare cannot fire) and a row bit of write-back queue
+entry 4 (at most four reads are outstanding).
 
 ## Using it
 
@@ -56,8 +68,9 @@ step each one runs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks (lock, design, bench, mutants, coverage), the four-state check, the flow at full size through detailed placement, the early sign-off run and the floorplan check, each with its self-test |
+| `make ci` | the test command: sign-off function checks (lock, design, bench, mutants, coverage), the four-state check, the flow at full size through detailed placement, the early sign-off run, the floorplan check, the scan shift simulation and the equivalence proofs of the placed netlist, each with its self-test |
 | `make place` | synthesis and the layout stages up to detailed placement, a DEF under `build/l2p/STAGE/` for each |
+| `make cts`, `make groute`, `make droute`, `make final` | the clock trees, global and detailed routing, and the final reports with the GDS |
 | `make early` | `signoff run --early` on the placed DEF |
 | `make check` | the floorplan and scan targets of the placed design and the flow's settings |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
