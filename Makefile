@@ -118,6 +118,15 @@ doc/images/l2p_placement.png: $(BUILD)/place/l2p_top.def flow/picture.tcl
 	L2P_DEF=$< L2P_IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl \
 	  > $(BUILD)/place/picture.log 2>&1
 
+picture: doc/images/l2p_routed.png
+
+$(BUILD)/final/l2p_top.def: $(BUILD)/final/l2p_top.gds
+
+doc/images/l2p_routed.png: $(BUILD)/final/l2p_top.def flow/picture.tcl
+	mkdir -p $(dir $@)
+	L2P_ROUTED=1 L2P_DEF=$< L2P_IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl \
+	  > $(BUILD)/final/picture.log 2>&1
+
 # ----------------------------------------------------------------------------
 # Verification
 # ----------------------------------------------------------------------------

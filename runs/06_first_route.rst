@@ -46,11 +46,37 @@ iteration 4             197,228
 iteration 5, passes     188,740, 179,968, 135,072
 ======================  ==========
 
-Each iteration over the whole die took 8 to 24 minutes, against about two
-for a block without congestion. A route of this kind does not close by more
-iterations. The overflow of global routing has to be removed first, by the
-floorplan, and detailed routing started only from a global route without
-overflow.
+Further passes of the last iteration brought the count to 68,644, where the
+router stopped:
 
-Not reached in this run: antenna repair after detailed routing, fill, the
-GDS and every sign-off check on the routed layout.
+.. code-block:: text
+
+   [WARNING DRT-9910] 68644 violations are left after 4 rounds; this call
+   does not close the route.
+
+The violations left are given below by kind (5_route_drc.rpt).
+
+=============  ==========
+Kind           Count
+=============  ==========
+Short          54,797
+Metal spacing  13,565
+Cut short      184
+Cut spacing    39
+Other          59
+=============  ==========
+
+Each iteration over the whole die took 8 to 24 minutes, and the whole route
+65 minutes. A route of this kind does not close by more passes. The overflow
+of global routing has to be removed first, by the floorplan, and detailed
+routing started only from a global route without overflow.
+
+Fill was placed and the GDS merged (the kit's cells and both SRAMs). The
+flow's final report stopped at extraction, which keeps no parasitics on a
+layout with shorts:
+
+.. code-block:: text
+
+   [ERROR RCX-0577] 4238 faults of the layout; no parasitics are kept.
+
+The whole sign-off run on this layout is recorded in the README.

@@ -13,24 +13,24 @@ Each run is listed with the stage it reached and its figures at the slow
 corner in the functional mode. Slack is core_clk's unless stated; hold,
 overflow and DRC count are blank where the stage does not give them.
 
-=====  ===========  =================  ==========  =========  ======  ========  =====  ==================
-Run    Commit       Stage reached      WNS (ns)    TNS (ns)   Hold    Overflow  DRC    Cell area (um2)
-=====  ===========  =================  ==========  =========  ======  ========  =====  ==================
-01     4bdb4fd      synthesis          n/a         n/a                                 1,556,615
-02a    (2)          detailed place     -0.324      -53.6
-02b    (2)          detailed place     -0.054      -12.4
-02c    0db7e36      detailed place     +0.06       -12.85 (1)
-03a                 clock tree         -0.13 (3)   -1.76      +0.10                    2,117,739
-03b                 clock tree         +0.06       0.00       +0.10                    2,117,739
-03c                 global route                                      75,667
-03d                 global route                                      33,211
-04a    (4)          global route (5)   -1.47       -1759.1
-04b    (4)          global route (5)   -0.57 (3)   -13.67               88,186
-04c    (4)          global route (5)   -0.61 (3)   -22.79               71,432
-04d    (4)          global route (5)   -0.46 (3)   -12.85               30,518
-05     5813e74      clock tree         +0.165      0.00       +0.164
-06     026a6e5      detailed route                                    32,859
-=====  ===========  =================  ==========  =========  ======  ========  =====  ==================
+=====  =======  ================  =========  ==========  ======  ========  ======  ===============
+Run    Commit   Stage reached     WNS (ns)   TNS (ns)    Hold    Overflow  DRC     Cell area (um2)
+=====  =======  ================  =========  ==========  ======  ========  ======  ===============
+01     4bdb4fd  synthesis         n/a        n/a                                   1,556,615
+02a    (2)      detailed place    -0.324     -53.6
+02b    (2)      detailed place    -0.054     -12.4
+02c    0db7e36  detailed place    +0.06      -12.85 (1)
+03a             clock tree        -0.13 (3)  -1.76       +0.10                     2,117,739
+03b             clock tree        +0.06      0.00        +0.10                     2,117,739
+03c             global route                                     75,667
+03d             global route                                     33,211
+04a    (4)      global route (5)  -1.47      -1759.1
+04b    (4)      global route (5)  -0.57 (3)  -13.67              88,186
+04c    (4)      global route (5)  -0.61 (3)  -22.79              71,432
+04d    (4)      global route (5)  -0.46 (3)  -12.85              30,518
+05     5813e74  clock tree        +0.165     0.00        +0.164
+06     026a6e5  GDS, route open                                  32,859    68,644
+=====  =======  ================  =========  ==========  ======  ========  ======  ===============
 
 (1) All of it in the write-back output window against wb_clk_out, which
 is judged only once the clock tree is built.
