@@ -80,3 +80,8 @@ layout with shorts:
    [ERROR RCX-0577] 4238 faults of the layout; no parasitics are kept.
 
 The whole sign-off run on this layout is recorded in the README.
+
+.. figure:: ../doc/images/l2p_routed.png
+
+   The routed layout of run 06, signal wiring on Metal2 to Metal5. Metal5
+   runs east to west over the strips and the bands.
