@@ -61,9 +61,3 @@ scheme = "reset"
 from = ["core_rst_n", "fill_rst_n", "wb_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins into two-flop reset synchronizers"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "fill_rst_n", "wb_rst_n"]
-modes = ["shift"]
-reason = "in shift mode the reset synchronizers pass the pin through, which the tester holds inactive"

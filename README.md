@@ -13,13 +13,15 @@ source-synchronous port. It is one flat block, l2p_top, in IHP SG13G2 at
 **Status: not signed off.** The RTL is frozen at commit 7b0fd6c: it passes
 its testbench, coverage and mutant checks under the sign-off command, and
 the outline is derived from its measured cell area (design specification,
-section 10.1). The full-size layout is placed with scan and has its designed
-clock trees at the tree stage (run 05). The first detailed route, on the
-stock tree, does not close: global routing overflows in the first macro
-channel of strips S2 and S3, over the strips and in the west region, and
-the detailed router is left with violations (run 06). No clean routed
-layout or whole sign-off run exists yet. The open items stand in
-`signoff/pending`.
+section 10.1). The full-size layout is placed with scan, and its designed
+clock trees meet their targets at the tree stage (run 05). The first route
+(run 06, stock tree) was taken to GDS without closing: global routing
+overflows 32,859 in the first macro channel of strips S2 and S3, over the
+strips and in the west region, and the detailed router left 68,644
+violations. A whole sign-off run on that layout ended SIGNOFF FAIL, with 21
+checks passed and crossings, routing, antenna, drc, lvs, slack, clocks,
+electrical and record failed (`runs/06_signoff_excerpt.txt`). Every miss
+stands in `signoff/pending`.
 
 RTL freeze: later RTL changes need a reason from a report, a review row or
 a failing test.
@@ -45,10 +47,10 @@ Each figure names the run that made it (`runs/table.rst`) and its commit.
 | Setup / hold after the tree, func | >= 0 ns | +0.165 / +0.164 slow, +0.188 / +0.087 fast | run 05, 5813e74 | met before routing |
 | Hold after the tree, shift | >= 0 ns | -0.76 slow, -0.43 fast | run 05, 5813e74 | open |
 | Global routing overflow | 0 | 32,859 | run 06, 026a6e5 | open |
-| Detailed routing violations | 0 | see run 06 | run 06, 026a6e5 | open |
-| Setup and hold in func and shift, both corners, extracted | >= 0 ns | not signed off | | open |
-| Static IR drop per rail | <= 3% | not signed off | | open |
-| DRC, LVS, antennas | clean | not signed off | | open |
+| Detailed routing violations | 0 | 68,644 | run 06, 026a6e5 | open |
+| Setup and hold in func and shift, both corners, extracted | >= 0 ns | func setup -3.53, func hold -0.053 (fast), shift hold -1.75 | sign-off, run 06 | open |
+| Static IR drop per rail | <= 3% | passed (2 of 2 items) | sign-off, run 06 | met |
+| DRC, LVS, antennas | clean | 13,230 DRC items, 286 shorts, 408 antenna nets | sign-off, run 06 | open |
 
 The clock figures come from the project's own reports on the tree-stage
 database with placement parasitics, not from sign-off. The throughput and
