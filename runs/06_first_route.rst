@@ -79,7 +79,25 @@ layout with shorts:
 
    [ERROR RCX-0577] 4238 faults of the layout; no parasitics are kept.
 
-The whole sign-off run on this layout is recorded in the README.
+Sign-off
+--------
+
+A whole sign-off run on this layout took 3,609 s and 15.5 GB. It ended
+SIGNOFF FAIL with 21 checks passed, among them equiv, rtl, gatesim, grid,
+ir, power, constrained, exceptions and sdc. The failed checks are below,
+and runs/06_signoff_excerpt.txt holds the report's lines.
+
+.. code-block:: text
+
+   FAIL  routing      4 of 20 items passed
+   FAIL  drc          3 of 11 items passed   (M3.b 4,640, M5.b 3,548, M2.b 3,145)
+   FAIL  lvs          9 of 11 items passed   (286 shorts)
+   FAIL  antenna      0 of 1 items passed    (408 nets)
+   FAIL  slack        21 of 30 items passed  (func setup -3.5265 ns, shift hold -1.7476 ns)
+   FAIL  clocks       14 of 16 items passed  (scan_clk port skew 2.11 ns in shift)
+   FAIL  electrical   7 of 19 items passed
+   FAIL  crossings    4 of 5 items passed    (shift-mode entry matched nothing)
+   ERROR record       0 of 1 items passed    (no row in runs/signoff.csv)
 
 .. figure:: ../doc/images/l2p_routed.png
 
