@@ -262,3 +262,33 @@ documented and not fixed.
        specification (section 4.4) and the interface.
      - The testbench's reference model expects this behaviour. No test
        shows the silent error of the other half.
+
+
+4 Floorplan findings of the first route
+=======================================
+
+The first routed layout (run 06) showed the case below, which changed the
+floorplan of section 10.2 of the design specification and replaces the
+band heights of R5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - With band M of 506 um between S2 and S3, the placer draws the map
+       cache and part of stage 1 into it, the middle of the twelve banks.
+       About 1,250 nets then have pins on both sides of each middle strip,
+       against about 270 tracks in its two 40 um channels, and global
+       routing overflows by 30,518 (clock nets left out).
+     - serious
+     - S2 and S3 stand back to back with 200 um channels, band M is a 20 um
+       spine for the clock trunk, and B1 and B2 are about 467 um, each
+       holding the pins of the two strips that face it.
+     - Global routing of run 07, and the region utilization report of the
+       floorplan check.

@@ -434,9 +434,9 @@ core_reset and by the assertions in the RTL.
 7 Sequential-run detector
 =========================
 
-The detector holds NUM_STREAMS trackers in band M, each with a valid bit, a
-next LBA, a 2-bit hit count and the segment last prefetched. The rules that
-it follows are port-visible and are given in the interface specification,
+The detector holds NUM_STREAMS trackers, placed in the east region (section
+10.3), each with a valid bit, a next LBA, a 2-bit hit count and the segment
+last prefetched. The rules that it follows are port-visible and are given in the interface specification,
 section 6. The lanes that train the trackers are registered before they are
 matched, so training takes effect one cycle after stage 1. The candidate is
 registered and presented to stage 1 for one cycle, and a CONTROL write that
@@ -643,63 +643,77 @@ estimates.
 10.2 Strips and bands
 ---------------------
 
-The banks form four east-west strips of three macros. A strip is
-3 × 784.48 + 2 × 40 = 2,433 um long, with 40 um channels between its macros,
-and 191 um high. The strips and bands are stacked from south to north as
-below.
+The banks form four east-west strips of three macros, each 191 um high. S1
+and S4 lie on the south and north core edges, in the rows of the ring
+buffers, with 40 um channels between their macros (3 × 784.48 + 2 × 40 =
+2,433 um). S2 and S3 stand back to back in the middle of the core. They do
+not share their rows with the buffers, so their channels are 200 um wide
+(3 × 784.48 + 2 × 200 = 2,753 um). The strips and bands are stacked from
+south to north as below.
 
 ======== ================================================= ============= ===========
 Row      Content                                           Height        Orientation
 ======== ================================================= ============= ===========
 S1       banks on the south core edge, pins facing north   191 um        MX
-B1       bank interface logic for S1 and S2, lane wiring   about 230 um
+B1       bank interface logic for S1 and S2, lane wiring   about 467 um
 S2       banks, pins facing south                          191 um        R0
-M        core_clk trunk, stream trackers                   about 520 um
+M        core_clk trunk only                               about 20 um
 S3       banks, pins facing north                          191 um        MX
-B2       bank interface logic for S3 and S4, lane wiring   about 230 um
+B2       bank interface logic for S3 and S4, lane wiring   about 467 um
 S4       banks on the north core edge, pins facing south   191 um        R0
 ======== ================================================= ============= ===========
 
-The four strips take 765 um of the 1,720 um height and leave 955 um for the
-bands. Band M is sized by the trackers. Their 48,000 cells at about 18 um²
-take 0.86 mm², which at 69% of a 2,433 um band needs 515 um, so M is about
-520 um. B1 and B2 are sized by the capture registers, which must lie within
-30 um of the DOUT pins of the two strips that face them, and by the lane
-wiring. The 955 um are shared out in the ratio of the planned heights, to
-224, 506 and 224 um. The placer is free to put any unit in any band, since
-fences of the units in the bands were tried and routed worse (run 04).
+Each band holds the pins of the two strips that face it and opens at both
+ends to the west and east regions, so that a bank's addresses, write data
+and read data never cross a strip. Band M is a spine between S2 and S3 for
+the core_clk trunk; a soft blockage keeps other cells out of it. The four
+strips take 765 um of the 1,720 um height, and the 955 um left are shared
+out in the ratio of the planned heights, to 466, 20 and 468 um. The placer
+is free to put any unit in any band, since fences of the units in the bands
+were tried and routed worse (run 04).
+
+The first layout had band M of 506 um between S2 and S3, and bands of 224 um
+(run 06). The placer drew the map cache and part of stage 1 into band M,
+the middle of the twelve banks, and about 1,250 nets had pins on both sides
+of S2, and as many of S3, within the strip's length. The two 40 um channels
+of a strip carry about 270 wires north to south, and global routing
+overflowed by 30,518 with the clock nets left out. Back to back, the middle
+strips separate only B1 from B2, and the nets between them cross in the
+200 um channels or at the strips' ends. The trials of run 07 give the
+overflow of each step.
 
 Metal1 to Metal4 are blocked over the macros, and only Metal5 runs east to
-west across a strip. A band of 230 um offers about 547 Metal3 tracks and,
-after the power straps, about 438 Metal5 tracks east to west. Each band needs
-about 450 of them (estimate), 256 for the read data of four lanes, 64 for
-the write-back read data and about 130 for the addresses, write data and
-controls of its six banks.
+west across a strip. A band of 467 um offers about 1,110 Metal3 tracks and,
+after the power straps, about 890 Metal5 tracks east to west, against about
+450 (estimate) for the read data of four lanes, the write-back read data and
+the addresses, write data and controls of its six banks.
 
 10.3 Regions and pins
 ---------------------
 
-West of the strips a region about 460 um wide holds the command port, stage
-1, the tag array, the miss table and the replay queue. East of them a region
-about 700 um wide holds the fill buffer at the south-east corner and the
-write-back buffer at the north-east corner, both flush with the east edge
-with their pins facing the middle (fill buffer MX, write-back buffer R0).
-The fill and write-back capture logic sits beside each buffer's pins, and the
-lane mux, the SEC-DED decoders and the dispatcher registers sit at mid-height
-between the buffers. 460 + 2,433 + 700 = 3,593 um, the width of the outline.
+West of the strips a region 300 um wide holds the command port, stage 1, the
+tag array, the miss table and the replay queue. In the rows of S1 and S4 the
+outline leaves 3,440 − 300 − 2,433 − 685 = 22 um between a strip and its ring
+buffer, so the west region is 300 um and not the 460 um of the first plan.
+The fill buffer lies at the south-east corner and the write-back buffer at
+the north-east corner, both flush with the east edge with their pins facing
+the middle (fill buffer MX, write-back buffer R0). East of the middle strips
+a region 387 um wide, between the buffers, holds the lane mux, the SEC-DED
+decoders, the dispatcher registers and the stream trackers, and the fill
+and write-back capture logic sits beside each buffer's pins.
 
-The expected use of each region follows from the unit estimates, split
-between the bands and the east region for the map cache (estimates).
+The use of each region after global placement is listed below (placement of
+run 07, flow/check_floorplan.py).
 
-============= ========== ============================================ ======= ============
-Region        Area       Contents                                     Cells   Utilization
-============= ========== ============================================ ======= ============
-west          0.83 mm²   command port, tags, miss table               28,000  61%
-band M        1.27 mm²   trackers                                     48,000  68%
-bands B1, B2  1.12 mm²   bank interface part of the map cache         12,000  19%
-east          0.96 mm²   decode, fill and write-back, dispatcher,     17,000  32%
-                         registers (less the two buffers)
-============= ========== ============================================ ======= ============
+============= ============================================================ ============
+Region        Contents                                                     Utilization
+============= ============================================================ ============
+west          command port, stage 1, tags, miss table, replay queue        61.5%
+band B1       bank interface logic of S1 and S2, part of the stage 1 units 59.7%
+band M        core_clk trunk                                               0.1%
+band B2       bank interface logic of S3 and S4, part of the stage 1 units 56.9%
+east          trackers, decode, fill and write-back, dispatcher            54.1%
+============= ============================================================ ============
 
 The cmd\_ pins lie along the west edge and the disp\_, fill\_ and wb\_ pins
 along the east edge, as listed in the integration notes, section 5. The
@@ -713,8 +727,9 @@ Signals route on Metal1 to Metal5. The supply pins are on TopMetal2.
 =============================
 
 core_clk enters at mid-height of the west edge and runs on its own trunk
-along band M, with taps to the west region, to both bands through the macro
-channels, to band M and to the east region, so that the port registers on
+along band M, between the middle strips, with taps to the west region, to
+both bands through the channels of the middle strips and to the east
+region, so that the port registers on
 both edges lie within 300 ps of the mean arrival. The tree builder makes the
 leaves.
 

@@ -12,7 +12,7 @@ from collections import defaultdict
 # Targets
 # ----------------------------------------------------------------------------
 START_UTILIZATION = (60.5, 63.5)
-BAND_M_LIMIT = 72.0
+BAND_M_LIMIT = 5.0
 REGION_LIMIT = 85.0
 ASPECT = (1.98, 2.02)
 CHAINS = {"core": 14, "fill": 1, "wb": 1}
@@ -220,13 +220,16 @@ def check_macros(design, masters, settings, core):
     passed = passed and abs(rows[0][0][0][1] - core[1]) < 0.01 and abs(rows[-1][0][0][3] - core[3]) < 0.01
     check("strips", passed, f"banks per strip {shape}, orientations {orients}, want {expected}")
 
-    channel = float(settings["L2P_CHANNEL"])
+    edge, middle = float(settings["L2P_CHANNEL"]), float(settings["L2P_MID_CHANNEL"])
+    wanted = [edge, middle, middle, edge]
     gaps = []
-    for row in rows:
+    passed = len(rows) == 4
+    for row, channel in zip(rows, wanted):
         boxes = sorted(box for box, _, _ in row)
-        gaps += [second[0] - first[2] for first, second in zip(boxes, boxes[1:])]
-    check("channels", bool(gaps) and all(channel <= gap <= channel + 1 for gap in gaps),
-          f"gaps {sorted({round(gap, 2) for gap in gaps})} um, want {channel}")
+        row_gaps = [second[0] - first[2] for first, second in zip(boxes, boxes[1:])]
+        passed = passed and bool(row_gaps) and all(channel <= gap <= channel + 1 for gap in row_gaps)
+        gaps.append(sorted({round(gap, 2) for gap in row_gaps}))
+    check("channels", passed, f"gaps S1 to S4 {gaps} um, want {wanted}")
 
     if len(rows) == 4:
         bands = [rows[index + 1][0][0][1] - rows[index][0][0][3] for index in range(3)]

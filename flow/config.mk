@@ -72,11 +72,15 @@ export REMOVE_ABC_BUFFERS = 1
 export MACRO_PLACEMENT_TCL = $(L2P_ROOT)/flow/macros.tcl
 export MACRO_PLACE_HALO    = 4 4
 
-# Band heights between the strips, south to north, before the spare height
-# of the outline is shared out in the same ratio
-export L2P_BAND_HEIGHTS    = 230 520 230
+# Band heights between the strips, south to north (B1, M, B2), before the
+# spare height of the outline is shared out in the same ratio. S2 and S3
+# stand back to back, with band M between them only for the clock trunk.
+export L2P_BAND_HEIGHTS    = 467 20 467
 export L2P_WEST_WIDTH      = 300
+# Channels between the banks of S1 and S4, and of the middle strips S2 and
+# S3, which carry the wires between bands B1 and B2
 export L2P_CHANNEL         = 40
+export L2P_MID_CHANNEL     = 200
 
 # ----------------------------------------------------------------------------
 # Power grid

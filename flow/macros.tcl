@@ -52,8 +52,13 @@ proc size_of {name} {
 # Strips
 # ----------------------------------------------------------------------------
 # Four east-west strips of three banks. S1 and S4 lie on the south and north
-# core edges, S2 and S3 face the band between them. The bands take the height
-# that the outline leaves, in the planned ratio.
+# core edges, pins facing the core. S2 and S3 lie back to back in the middle,
+# S2's pins facing south and S3's facing north, so that band B1 holds the
+# pins of S1 and S2 and band B2 those of S3 and S4, each band open to the
+# west and east regions. Band M is a narrow spine between S2 and S3 for the
+# core_clk trunk. The middle strips do not share their rows with the ring
+# buffers, so their channels are wider, for the wires between B1 and B2.
+# The bands take the height that the outline leaves, in the planned ratio.
 lassign [size_of [lindex $banks 0]] bank_width bank_height
 lassign $::env(L2P_BAND_HEIGHTS) band_b1 band_m band_b2
 set planned [expr {$band_b1 + $band_m + $band_b2}]
@@ -74,6 +79,8 @@ set strip_orient {MX R0 MX R0}
 
 set strip_x0 [snap [expr {$core_x0 + $::env(L2P_WEST_WIDTH)}] $site_width $core_x0]
 set column_pitch [expr {[snap [expr {$bank_width + $::env(L2P_CHANNEL)}] $site_width 0]}]
+set mid_pitch [expr {[snap [expr {$bank_width + $::env(L2P_MID_CHANNEL)}] $site_width 0]}]
+set strip_pitch [list $column_pitch $mid_pitch $mid_pitch $column_pitch]
 
 # Bank b serves word[1:0] = b mod 4, so each group of four banks spans the
 # four strips, and a sequential run of lookups spreads over all of them.
@@ -81,7 +88,7 @@ set index 0
 foreach name $banks {
   set strip [expr {$index % 4}]
   set column [expr {$index / 4}]
-  set x [expr {$strip_x0 + $column * $column_pitch}]
+  set x [expr {$strip_x0 + $column * [lindex $strip_pitch $strip]}]
   set y [lindex $strip_y $strip]
   place_macro -macro_name $name -location [list $x $y] -orientation [lindex $strip_orient $strip] -exact
   utl::info FLW 910 "bank $name in strip S[expr {$strip + 1}] column $column at $x $y"
@@ -126,12 +133,17 @@ foreach inst [$block getInsts] {
     [expr {min($core_y1, double([$box yMax]) / $dbu + $halo)}] 0
 }
 
-foreach y $strip_y {
+foreach y $strip_y pitch $strip_pitch {
   for {set column 0} {$column < 2} {incr column} {
-    set x [expr {$strip_x0 + $column * $column_pitch + $bank_width}]
-    blockage $x $y [expr {$x + $column_pitch - $bank_width}] [expr {$y + $bank_height}] 1
+    set x [expr {$strip_x0 + $column * $pitch + $bank_width}]
+    blockage $x $y [expr {$x + $pitch - $bank_width}] [expr {$y + $bank_height}] 1
   }
 }
+
+# Band M between S2 and S3 is kept for the clock trunk, whose buffers the
+# tree script places there itself
+blockage $strip_x0 [expr {[lindex $strip_y 1] + $bank_height}] \
+  [expr {$strip_x0 + 2 * $mid_pitch + $bank_width}] [lindex $strip_y 2] 1
 
 # The gap between the east ends of S1 and S4 and the ring buffers
 set strip_x1 [expr {$strip_x0 + 2 * $column_pitch + $bank_width}]
