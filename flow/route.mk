@@ -17,11 +17,13 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # Plain fill cells: the kit's decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
-# The first full pass routes with the congestion that the floorplan leaves,
-# so that the detailed router and sign-off show where it lies
+# Global routing may end with a few hundred gcell edges over, in the
+# channels of the middle strips, which detailed routing resolves
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-export DETAILED_ROUTE_END_ITERATION = 5
 
-# Antennas are repaired after global routing only, since each round after
-# detailed routing routes the whole block again
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Detailed routing is bounded, so that a route that does not converge stops
+export DETAILED_ROUTE_END_ITERATION = 24
+
+# Antennas left after detailed routing are repaired with diodes, each round
+# followed by another detailed route
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2

@@ -30,6 +30,13 @@ Run    Commit   Stage reached     WNS (ns)   TNS (ns)    Hold    Overflow  DRC  
 04d    (4)      global route (5)  -0.46 (3)  -12.85              30,518
 05     5813e74  clock tree        +0.165     0.00        +0.164
 06     026a6e5  GDS, route open                                  32,859    68,644
+07a    (6)      global route (5)  -0.47      -12.42              10,283
+07b    (6)      global route (5)  -0.45      -12.26              6,052
+07c    (6)      global route (5)  -0.46      -12.24              5,935
+07d    (6)      global route (5)  -0.45      -12.26              3,281
+07e    (6)      global route (5)  -0.47      -12.29              4,805
+07f    (6)      global route (5)  -0.46      -12.46              122
+07     410b707  GDS, sign-off     -0.653 (7)  -4.197     -0.024  497       0       2,136,370
 =====  =======  ================  =========  ==========  ======  ========  ======  ===============
 
 (1) All of it in the write-back output window against wb_clk_out, which
@@ -44,3 +51,10 @@ commit, 0db7e36.
 
 (5) Global routing of the placed database with the clock nets left out,
 slack after placement with ideal clocks.
+
+(6) Floorplan trials of run 07 on the RTL of the freeze, at commit
+0008963 with the settings of runs/07_back_to_back_strips.rst.
+
+(7) Sign-off's figures (build/signoff/full07): setup at the slow corner in
+the functional mode, hold the worst over modes and corners (shift, fast),
+and the detailed router's violations after antenna repair.
