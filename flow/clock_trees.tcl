@@ -480,6 +480,77 @@ foreach net [list $fill_root $fill_branch] { $net setDoNotTouch 1 }
 lappend clock_nets [$fill_rise getName]
 
 # ----------------------------------------------------------------------------
+# scan_clk
+# ----------------------------------------------------------------------------
+# scan_clk reaches the three domain muxes on a line of its own: from the scan
+# pins down the west edge to the core_clk mux, then east along band M beside
+# the trunk, one buffer a trunk pitch, and from its east end to the fill and
+# write-back muxes. The line is kept from repair, so that flow/cts_repair.tcl
+# delays each mux's branch against the others on wires that stay as built.
+# The loads behind scan_clk past the buffers that repair put on it, which
+# are removed, and the loads taken back to the port's net
+proc scan_clk_inputs {root net} {
+  set found {}
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set out [output_net $inst]
+      lappend found {*}[scan_clk_inputs $root $out]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+    } else {
+      if {$net ne $root} { reconnect $iterm $root }
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+set scan_root [[$block findBTerm scan_clk] getNet]
+set scan_inputs [scan_clk_inputs $scan_root $scan_root]
+set scan_muxes {}
+foreach port {core_clk fill_clk wb_ref_clk} {
+  set mux [clock_mux $port]
+  set pin [$mux findITerm A1]
+  if {[lsearch -exact $scan_inputs $pin] < 0} {
+    utl::error FLW 979 "scan_clk does not reach the scan input of the $port mux"
+  }
+  dict set scan_muxes $port $pin
+}
+if {[llength $scan_inputs] != 3} {
+  utl::error FLW 980 "scan_clk drives [llength $scan_inputs] pins, expected the three clock muxes"
+}
+
+set scan_y [expr {$trunk_y - 6}]
+set scan_pin [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+set scan_line [new_driver $feed_cell scan_clk_port $scan_root [expr {$core_x0 + 10}] \
+  [microns [expr {([$scan_pin yMin] + [$scan_pin yMax]) / 2}]]]
+set scan_line [new_driver $feed_cell scan_clk_line_0 $scan_line [expr {$core_x0 + 30}] $scan_y]
+reconnect [dict get $scan_muxes core_clk] $scan_line
+set scan_nets [list scan_clk_port scan_clk_line_0]
+set index 1
+set scan_end [expr {[dict get $outline strip_x1] + 20}]
+for {set x [expr {$core_x0 + $trunk_pitch}]} {$x < $scan_end} {set x [expr {$x + $trunk_pitch}]} {
+  set scan_line [new_driver $feed_cell scan_clk_line_$index $scan_line $x $scan_y]
+  lappend scan_nets scan_clk_line_$index
+  incr index
+}
+set scan_line [new_driver $feed_cell scan_clk_line_$index $scan_line $scan_end $scan_y]
+lappend scan_nets scan_clk_line_$index
+foreach port {fill_clk wb_ref_clk} {
+  set pin [dict get $scan_muxes $port]
+  set net [new_driver $tap_cell scan_clk_$port $scan_line {*}[pin_location $pin]]
+  reconnect $pin $net
+  lappend scan_nets scan_clk_$port
+}
+$scan_root setDoNotTouch 1
+foreach name $scan_nets {
+  [$block findNet $name] setDoNotTouch 1
+  [$block findInst ${name}_buffer] setDoNotTouch 1
+}
+utl::info FLW 981 "scan_clk line of [llength $scan_nets] buffers to the three clock muxes"
+
+# ----------------------------------------------------------------------------
 # Tree builder
 # ----------------------------------------------------------------------------
 # The builder makes leaves only on the nets it is given. The flow's tree step

@@ -62,7 +62,9 @@ proc mean_arrival {iterms} {
   expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
-proc delay_pin {iterm pairs cell} {
+# The inverters are named PREFIX_N and their output nets PREFIX_N_net, since
+# a netlist keeps instances and nets in one name space
+proc delay_pin {iterm pairs cell {prefix core_clk_delay}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   set inst [$iterm getInst]
@@ -75,9 +77,9 @@ proc delay_pin {iterm pairs cell} {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   for {set i 0} {$i < 2 * $pairs} {incr i} {
-    set name "core_clk_delay_[incr ::clock_delay_count]"
+    set name "${prefix}_[incr ::clock_delay_count]"
     set inverter [odb::dbInst_create $block $master $name]
-    set out [odb::dbNet_create $block $name]
+    set out [odb::dbNet_create $block ${name}_net]
     $out setSigType CLOCK
     [$inverter findITerm A] connect $net
     [$inverter findITerm Y] connect $out
@@ -191,6 +193,71 @@ foreach inst [$block getInsts] {
 detailed_placement
 estimate_parasitics -placement
 utl::info FLW 992 "$::clock_delay_count delay inverters on core_clk"
+
+# ----------------------------------------------------------------------------
+# scan_clk at the domain muxes
+# ----------------------------------------------------------------------------
+# In shift mode scan_clk passes each domain's clock mux, and the domain's own
+# tree adds its insertion behind it: about 2.6 ns for core_clk, under 1 ns
+# for fill_clk and wb_ref_clk, while scan_clk reaches the east muxes about
+# 1.3 ns after the west one. The port registers must meet near their mean
+# arrival, and the paths between domains, such as the pointer synchronizers
+# and the write-back outputs, need hold. So the scan_clk input of each mux
+# is delayed until its domain's registers meet the latest domain.
+#
+# A domain's shift-mode arrival is measured with a probe clock on the
+# scan_clk port and the muxes switched to it for the measure, while the
+# functional constraints stay loaded.
+proc domain_mux {port} {
+  foreach iterm [loads_of [[[ord::get_db_block] findBTerm $port] getNet]] {
+    if {[[$iterm getMTerm] getName] eq "A0"} { return [$iterm getInst] }
+  }
+  utl::error FLW 993 "$port reaches no clock mux"
+}
+
+# Insertion at a register: the earlier of its rise and fall arrivals, which
+# is the edge that follows the clock's own rise, through a falling-edge
+# branch too
+proc mean_insertion {iterms} {
+  set times {}
+  foreach iterm $iterms {
+    set rise [get_property [sta_pin $iterm] arrival_max_rise]
+    set fall [get_property [sta_pin $iterm] arrival_max_fall]
+    if {$rise ne "" && $fall ne ""} { lappend times [expr {min($rise, $fall)}] }
+  }
+  if {![llength $times]} { return "" }
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+create_clock -name l2p_scan_probe -period 40 [get_ports scan_clk]
+set_propagated_clock [get_clocks l2p_scan_probe]
+set_case_analysis 1 [get_ports scan_mode]
+set shift_arrivals {}
+foreach port {core_clk fill_clk wb_ref_clk} {
+  set mux [domain_mux $port]
+  set registers [lmap pin [sinks_below [[$mux findITerm X] getNet]] {
+    if {[[[$pin getInst] getMaster] isBlock]} continue
+    set pin
+  }]
+  set arrival [mean_insertion $registers]
+  if {$arrival eq ""} {
+    utl::error FLW 994 "scan_clk reaches none of the registers behind the $port mux"
+  }
+  dict set shift_arrivals $port [list [$mux findITerm A1] $arrival]
+}
+set_case_analysis 0 [get_ports scan_mode]
+delete_clock [get_clocks l2p_scan_probe]
+
+set latest [tcl::mathfunc::max {*}[lmap {port entry} $shift_arrivals { lindex $entry 1 }]]
+dict for {port entry} $shift_arrivals {
+  lassign $entry scan_pin arrival
+  set pairs [expr {int(($latest - $arrival) / $typical + 0.5)}]
+  if {$pairs > 0} { delay_pin $scan_pin $pairs $pair_cell scan_clk_delay }
+  utl::info FLW 995 [format "scan_clk to the %s registers %.3f ns, latest %.3f ns: %d inverter pairs" \
+    $port $arrival $latest $pairs]
+}
+detailed_placement
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Constraints against the tree
