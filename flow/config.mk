@@ -34,6 +34,10 @@ export ADDITIONAL_TYP_LIBS  = $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cel
 # Repair sees both corners, so hold is mended at the fast one as setup is at the slow one
 export CORNERS = slow fast
 
+# The estimates take sign-off's wire capacitance at each corner: the kit's
+# values times 1.12 at the slow corner and 0.88 at the fast one
+export LAYER_PARASITICS_FILE = $(L2P_ROOT)/flow/layer_rc.tcl
+
 # Scan flops are swapped in by the flow, never chosen by repair
 export DONT_USE_CELLS += sg13g2_sdfbbp_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1
 
@@ -132,8 +136,10 @@ include $(L2P_ROOT)/flow/clock.mk
 # ----------------------------------------------------------------------------
 # Timing repair after the clock tree
 # ----------------------------------------------------------------------------
-# Hold into the SRAMs needs a margin at the fast corner
-export SETUP_SLACK_MARGIN = 0.05
+# Setup keeps a margin for the detours of detailed routing, which the run of
+# 410b707 showed at up to 0.7 ns on paths between bands B1 and B2. Hold into
+# the SRAMs needs a margin at the fast corner.
+export SETUP_SLACK_MARGIN = 0.15
 export HOLD_SLACK_MARGIN  = 0.1
 
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)

@@ -5,8 +5,9 @@
 # buffering to chance: placement strings buffers along the loads, twenty and
 # more deep. Each net is taken back to its loads and gets a tree of at most
 # eight loads a net, built from the placement by halving the loads along the
-# longer side of their spread. The trees are kept from later repair, which
-# would string them out again.
+# longer side of their spread. The tree's buffers are kept from later
+# repair, which would string the loads out again, but its nets are not, so
+# that repair puts repeaters on the long ones, which span up to half the die.
 set fanout 8
 
 proc location {iterm} {
@@ -98,7 +99,6 @@ proc build_tree {root iterms name fanout} {
       $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
       $buffer setPlacementStatus PLACED
       $buffer setDoNotTouch 1
-      $net setDoNotTouch 1
       lappend next [list [$buffer findITerm A] {*}[location [$buffer findITerm A]]]
       incr group
       incr buffers
@@ -124,9 +124,7 @@ foreach port {scan_en scan_mode} {
     $inverter setPlacementStatus PLACED
     build_tree $inverted [dict get $loads 1] "${port}_inverted" $fanout
     $inverter setDoNotTouch 1
-    $inverted setDoNotTouch 1
   }
-  $root setDoNotTouch 1
 }
 
 # Nets that the removed buffers left empty
