@@ -49,7 +49,7 @@ $(BUILD)/synth/l2p_top.v: $(call stamp,$(BUILD)/synth/files.f $(RTL_FILES) const
 # ----------------------------------------------------------------------------
 # stage NAME, FLOW_STEPS, DATABASE, INPUT, SCRIPTS: runs the flow's steps and
 # writes the database as build/l2p/NAME/l2p_top.def
-FLOW_FILES := flow/config.mk constraints/l2p_func.sdc
+FLOW_FILES := flow/config.mk flow/layer_rc.tcl constraints/l2p_func.sdc
 
 define stage
 .PHONY: $(1)
@@ -83,13 +83,17 @@ $(eval $(call stage,cts,4_1_cts 4_cts,4_cts,$(BUILD)/place/l2p_top.def,flow/cloc
 $(eval $(call stage,groute,5_1_grt,5_1_grt,$(BUILD)/cts/l2p_top.def,flow/clock.mk flow/route.mk flow/route_layers.tcl flow/macro_antennas.tcl))
 $(eval $(call stage,droute,5_2_route 5_3_fillcell 5_route 5_route.sdc,5_route,$(BUILD)/groute/l2p_top.def,flow/clock.mk flow/route.mk))
 
+# ECO: timing repair of the routed layout in the flow's fill step, which
+# writes its database as the step's own (flow/eco.tcl)
+$(eval $(call stage,eco,6_1_fill 6_1_fill.sdc,6_1_fill,$(BUILD)/droute/l2p_top.def,flow/clock.mk flow/route.mk flow/eco.tcl flow/scale_spef.py))
+
 # Final: reports on the extracted layout and the GDS. The DEF is the flow's
 # own, written before extraction and streamed to the GDS, so the two agree.
 .PHONY: final
 final: $(BUILD)/final/l2p_top.gds
 
-$(BUILD)/final/l2p_top.gds: $(call stamp,$(BUILD)/droute/l2p_top.def $(FLOW_FILES) flow/clock.mk flow/route.mk)
-	$(layout_flow) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+$(BUILD)/final/l2p_top.gds: $(call stamp,$(BUILD)/eco/l2p_top.def $(FLOW_FILES) flow/clock.mk flow/route.mk)
+	$(layout_flow) do-6_final.sdc do-6_report
 	$(layout_flow) do-gds
 	mkdir -p $(BUILD)/final
 	cp $(RESULTS)/6_final.def $(BUILD)/final/l2p_top.def
@@ -142,6 +146,14 @@ KIT_MODELS := \
 .PHONY: signoff-function
 signoff-function:
 	signoff run signoff/l2p.toml --only lock,design,bench,mutants,coverage --out build/signoff-function
+
+# Sign-off's checks of the routed layout: unconstrained endpoints and
+# constraints that match nothing, macros, supplies, routing and its rules,
+# and slack. A miss that signoff/pending lists leaves the run open.
+.PHONY: signoff-layout
+signoff-layout: $(BUILD)/final/l2p_top.gds
+	signoff run signoff/l2p.toml --only constrained,sdc,exceptions,macros,grid,routing,slack \
+	  --out build/signoff-layout
 
 # Four-state check: no control output unknown after reset
 XCHECK := $(BUILD)/xcheck

@@ -27,3 +27,19 @@ export DETAILED_ROUTE_END_ITERATION = 24
 # Antennas left after detailed routing are repaired with diodes, each round
 # followed by another detailed route
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
+# ----------------------------------------------------------------------------
+# Timing repair of the routed layout
+# ----------------------------------------------------------------------------
+# The fill step repairs setup and hold against the routed wires, extracted
+# with the kit's rules and scaled to sign-off's corners (flow/eco.tcl)
+export POST_DENSITY_FILL_TCL = $(L2P_ROOT)/flow/eco.tcl
+export L2P_RCX_RULES        = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export L2P_ECO_SETUP_MARGIN = 0.15
+export L2P_ECO_HOLD_MARGIN  = 0.05
+export L2P_ECO_ROUNDS       = 4
+# The fill step clears the routing settings, so the ECO takes its own copies
+export L2P_ECO_ROUTE_ITERATIONS = $(DETAILED_ROUTE_END_ITERATION)
+export L2P_ECO_ANTENNA_ROUNDS   = $(MAX_REPAIR_ANTENNAS_ITER_DRT)
+export L2P_ECO_FILL_CELLS       = $(FILL_CELLS)
+
