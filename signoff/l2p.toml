@@ -5,10 +5,15 @@ include = "signoff/l2p.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The build folder: l2p for the flow's own, another for a trial of the
+# flow in a folder of its own (-D build=NAME)
+[vars]
+build = "l2p"
+
 [files]
-synth = "build/l2p/synth/l2p_top.v"
-def   = "build/l2p/final/l2p_top.def"
-gds   = "build/l2p/final/l2p_top.gds"
+synth = "build/$build/synth/l2p_top.v"
+def   = "build/$build/final/l2p_top.def"
+gds   = "build/$build/final/l2p_top.gds"
 
 # The extra rules run on one core and take the deck past an hour at this size
 [decks]

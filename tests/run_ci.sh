@@ -29,17 +29,25 @@ step function         make signoff-function
 step xcheck           make xcheck
 step xcheck-selftest  make xcheck-selftest
 
-# Layout at full size, as far as the flow goes
-step layout           make place
+# Layout at full size, through detailed routing, fill and the GDS
+step layout           make final
 step early            make early
 step floorplan        make check
 step floorplan-bad    bash -c '! make check CHECK_CONFIG=tests/cases/floorplan_bad_settings.mk'
 
-# Own checks of the placed netlist, each with its self-test
-step scan-sim              make scan-sim CHECK_STAGE=place
-step scan-sim-selftest     make scan-sim-selftest CHECK_STAGE=place
-step equivalence           make equivalence CHECK_STAGE=place
-step equivalence-selftest  make equivalence-selftest CHECK_STAGE=place
+# Sign-off's checks of the routed layout: an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro, an unconnected supply,
+# an unrouted net or a broken rule, or negative slack fails it, unless
+# signoff/pending lists the miss
+step layout-signoff   make signoff-layout
+
+# Own checks of the routed netlist and database, each with its self-test
+step scan-sim                make scan-sim CHECK_STAGE=final
+step scan-sim-selftest       make scan-sim-selftest CHECK_STAGE=final
+step equivalence             make equivalence CHECK_STAGE=final
+step equivalence-selftest    make equivalence-selftest CHECK_STAGE=final
+step clock-reports           make clock-reports CHECK_STAGE=final
+step clock-reports-selftest  make clock-reports-selftest
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
