@@ -400,7 +400,7 @@ def domain_of(design, masters, pins_by_inst, inst, cache):
 
 
 def reached(design, pins_by_inst, net, depth=64):
-    """Every (inst, pin) that the net reaches, also behind buffers and inverters."""
+    """Every (inst, pin) that the net reaches, also behind buffers, delay cells and inverters."""
     found = []
     level = [net]
     for _ in range(depth):
@@ -409,7 +409,7 @@ def reached(design, pins_by_inst, net, depth=64):
             for inst, pin in design["nets"].get(current, []):
                 found.append((inst, pin))
                 if pin == "A" and inst != "PIN" and \
-                        design["components"][inst]["master"].startswith(("sg13g2_buf", "sg13g2_inv")):
+                        design["components"][inst]["master"].startswith(("sg13g2_buf", "sg13g2_inv", "sg13g2_dlygate")):
                     pins = pins_by_inst[inst]
                     following.append(pins.get("X", pins.get("Y")))
         level = [current for current in following if current]

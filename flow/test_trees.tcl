@@ -133,3 +133,47 @@ foreach net [[ord::get_db_block] getNets] {
     odb::dbNet_destroy $net
   }
 }
+
+# ----------------------------------------------------------------------------
+# scan_in
+# ----------------------------------------------------------------------------
+# A delay cell in front of each chain's first flop gives the shift-mode hold
+# from scan_in, whose tester window opens at the mean clock arrival while the
+# first flop may be clocked later: sign-off found -0.015 ns at the fast
+# corner without it (run 08). The cell goes in behind the buffers and
+# inverters that placement put on the port, and is kept from repair, which
+# would remove it as a buffer.
+set delay [[ord::get_db] findMaster sg13g2_dlygate4sd2_1]
+set delayed 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
+  set net [$bterm getNet]
+  set load ""
+  while {$load eq ""} {
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $loads] != 1} {
+      utl::error FLW 951 "[$bterm getName] reaches [llength $loads] loads, expected one chain"
+    }
+    set inst [[lindex $loads 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      set net [[$inst getFirstOutput] getNet]
+    } else {
+      set load [lindex $loads 0]
+    }
+  }
+  if {[[$load getMTerm] getName] ne "SCD"} {
+    utl::error FLW 952 "[$bterm getName] reaches [[$load getInst] getName]/[[$load getMTerm] getName], not a scan input"
+  }
+  set block [ord::get_db_block]
+  set cell [odb::dbInst_create $block $delay "scan_in_delay_$chain"]
+  set out [odb::dbNet_create $block "scan_in_delayed_$chain"]
+  reconnect $load $out
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $out
+  $cell setLocation {*}[location $load]
+  $cell setPlacementStatus PLACED
+  $cell setDoNotTouch 1
+  incr delayed
+}
+utl::info FLW 953 "$delayed scan_in delay cells"
