@@ -739,6 +739,17 @@ that within a lane each data bit and its clock differ by at most 0.5 ns from
 pin to capture, and by at most 0.8 ns across lanes, at both corners.
 fill_valid is held to the bounds of the lane beside it.
 
+scan_clk enters among the scan pins at the north of the west edge and
+reaches the three clock muxes on a line of buffers of its own: down the
+west edge to the core_clk mux, then east along band M beside the trunk and
+from its east end to the fill_clk and wb_ref_clk muxes. Behind the muxes,
+the core_clk tree adds about 2.6 ns at the slow corner and the fill_clk and
+wb_ref_clk trees under 1 ns, so inverter pairs in front of each mux's
+scan_clk input delay the fill and write-back domains until their registers
+meet the core_clk registers in the shift mode. The port registers of all
+domains then lie near their mean arrival, and the pointer synchronizers
+between domains keep their hold.
+
 The write-back domain has a tree of its own, whose leaves carry at most 8
 loads each. wb_clk_out leaves the same root through two delay cells and a
 port buffer, which place it within the window of the data at both corners
@@ -841,7 +852,10 @@ The Gray pointers are bounded by set_max_delay with -ignore_clock_latency at
 7.692 ns, the smaller of the two periods, with a false path for hold, and
 the reset pins are bounded the same way into their synchronizers. Past the
 synchronizers the resets are ordinary synchronous paths and are timed
-as such. At placement, with scan flops, clock gates, OCV and uncertainty in,
+as such. In the shift mode these paths run on scan_clk in every domain and
+are timed for hold, with a wire's delay against the domains' difference in
+clock arrival, so a delay cell (sg13g2_dlygate4sd2_1) stands in front of
+each synchronizer's first stage. At placement, with scan flops, clock gates, OCV and uncertainty in,
 the worst setup slack must be within 5% of the period (−0.385 ns) before
 routing starts.
 
@@ -853,7 +867,9 @@ Every flop is a scan flop, in 16 chains. Each chain stays in one clock
 domain, 14 for core_clk, one for fill_clk and one for wb_ref_clk, so no
 lockup latch is needed, and no chain ends on a synchronizer's first stage.
 The chains are stitched by location after the first global placement. The
-clock gates take scan_en as their test enable.
+clock gates take scan_en as their test enable. A delay cell stands between
+each scan_in pin and its chain's first flop, since the tester's window
+opens at the mean clock arrival and the first flop may be clocked later.
 
 
 14 Verification

@@ -135,15 +135,36 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # ----------------------------------------------------------------------------
-# scan_in
+# Shift-mode hold delays
 # ----------------------------------------------------------------------------
-# A delay cell in front of each chain's first flop gives the shift-mode hold
-# from scan_in, whose tester window opens at the mean clock arrival while the
-# first flop may be clocked later: sign-off found -0.015 ns at the fast
-# corner without it (run 08). The cell goes in behind the buffers and
-# inverters that placement put on the port, and is kept from repair, which
-# would remove it as a buffer.
+# In the shift mode every domain runs on scan_clk, and paths that are false
+# for hold in the functional mode are timed: from scan_in to each chain's
+# first flop, whose tester window opens at the mean clock arrival, and into
+# the first stage of each synchronizer, from a register of another domain
+# or from a reset pin through the synchronizer's bypass. Their data paths
+# are a wire long, while the domains' clocks differ by tens of picoseconds
+# between corners however they are balanced: sign-off found -0.015 ns from
+# scan_in and the flow's own timing -0.07 ns into the fill reset
+# synchronizer and -0.03 ns into the commit pointer's (run 08, fast
+# corner). A delay cell goes in front of each such pin, behind the buffers
+# and inverters that placement put on the way, and is kept from repair,
+# which would remove it as a buffer. The functional mode bounds these paths
+# by set_max_delay at a core period, which the cell leaves met.
 set delay [[ord::get_db] findMaster sg13g2_dlygate4sd2_1]
+
+proc delay_in_front {load delay name} {
+  set block [ord::get_db_block]
+  set cell [odb::dbInst_create $block $delay $name]
+  set out [odb::dbNet_create $block ${name}_net]
+  set in [$load getNet]
+  reconnect $load $out
+  [$cell findITerm A] connect $in
+  [$cell findITerm X] connect $out
+  $cell setLocation {*}[location $load]
+  $cell setPlacementStatus PLACED
+  $cell setDoNotTouch 1
+}
+
 set delayed 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
@@ -165,15 +186,20 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   if {[[$load getMTerm] getName] ne "SCD"} {
     utl::error FLW 952 "[$bterm getName] reaches [[$load getInst] getName]/[[$load getMTerm] getName], not a scan input"
   }
-  set block [ord::get_db_block]
-  set cell [odb::dbInst_create $block $delay "scan_in_delay_$chain"]
-  set out [odb::dbNet_create $block "scan_in_delayed_$chain"]
-  reconnect $load $out
-  [$cell findITerm A] connect $net
-  [$cell findITerm X] connect $out
-  $cell setLocation {*}[location $load]
-  $cell setPlacementStatus PLACED
-  $cell setDoNotTouch 1
+  delay_in_front $load $delay scan_in_delay_$chain
   incr delayed
 }
-utl::info FLW 953 "$delayed scan_in delay cells"
+
+set synchronizers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {\.meta\$} [$inst getName]] || ![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+  set data [$inst findITerm D]
+  if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+    utl::error FLW 954 "synchronizer stage [$inst getName] has no data pin"
+  }
+  delay_in_front $data $delay sync_delay_[incr synchronizers]
+}
+if {!$synchronizers} {
+  utl::error FLW 955 "no synchronizer first stage found by its name"
+}
+utl::info FLW 953 "$delayed scan_in delay cells, $synchronizers in front of synchronizers"
