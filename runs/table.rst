@@ -13,31 +13,35 @@ Each run is listed with the stage it reached and its figures at the slow
 corner in the functional mode. Slack is core_clk's unless stated; hold,
 overflow and DRC count are blank where the stage does not give them.
 
-=====  =======  ================  =========  ==========  ======  ========  ======  ===============
-Run    Commit   Stage reached     WNS (ns)   TNS (ns)    Hold    Overflow  DRC     Cell area (um2)
-=====  =======  ================  =========  ==========  ======  ========  ======  ===============
-01     4bdb4fd  synthesis         n/a        n/a                                   1,556,615
-02a    (2)      detailed place    -0.324     -53.6
-02b    (2)      detailed place    -0.054     -12.4
-02c    0db7e36  detailed place    +0.06      -12.85 (1)
-03a             clock tree        -0.13 (3)  -1.76       +0.10                     2,117,739
-03b             clock tree        +0.06      0.00        +0.10                     2,117,739
-03c             global route                                     75,667
-03d             global route                                     33,211
-04a    (4)      global route (5)  -1.47      -1759.1
-04b    (4)      global route (5)  -0.57 (3)  -13.67              88,186
-04c    (4)      global route (5)  -0.61 (3)  -22.79              71,432
-04d    (4)      global route (5)  -0.46 (3)  -12.85              30,518
-05     5813e74  clock tree        +0.165     0.00        +0.164
-06     026a6e5  GDS, route open                                  32,859    68,644
-07a    (6)      global route (5)  -0.47      -12.42              10,283
-07b    (6)      global route (5)  -0.45      -12.26              6,052
-07c    (6)      global route (5)  -0.46      -12.24              5,935
-07d    (6)      global route (5)  -0.45      -12.26              3,281
-07e    (6)      global route (5)  -0.47      -12.29              4,805
-07f    (6)      global route (5)  -0.46      -12.46              122
-07     410b707  GDS, sign-off     -0.653 (7)  -4.197     -0.024  497       0       2,136,370
-=====  =======  ================  =========  ==========  ======  ========  ======  ===============
+====  =======  =================  ==========  ==========  ======  ========  ======  ===============
+Run   Commit   Stage reached      WNS (ns)    TNS (ns)    Hold    Overflow  DRC     Cell area (um2)
+====  =======  =================  ==========  ==========  ======  ========  ======  ===============
+01    4bdb4fd  synthesis          n/a         n/a                                   1,556,615
+02a   (2)      detailed place     -0.324      -53.6
+02b   (2)      detailed place     -0.054      -12.4
+02c   0db7e36  detailed place     +0.06       -12.85 (1)
+03a            clock tree         -0.13 (3)   -1.76       +0.10                     2,117,739
+03b            clock tree         +0.06       0.00        +0.10                     2,117,739
+03c            global route                                       75,667
+03d            global route                                       33,211
+04a   (4)      global route (5)   -1.47       -1759.1
+04b   (4)      global route (5)   -0.57 (3)   -13.67              88,186
+04c   (4)      global route (5)   -0.61 (3)   -22.79              71,432
+04d   (4)      global route (5)   -0.46 (3)   -12.85              30,518
+05    5813e74  clock tree         +0.165      0.00        +0.164
+06    026a6e5  GDS, route open                                    32,859    68,644
+07a   (6)      global route (5)   -0.47       -12.42              10,283
+07b   (6)      global route (5)   -0.45       -12.26              6,052
+07c   (6)      global route (5)   -0.46       -12.24              5,935
+07d   (6)      global route (5)   -0.45       -12.26              3,281
+07e   (6)      global route (5)   -0.47       -12.29              4,805
+07f   (6)      global route (5)   -0.46       -12.46              122
+07    410b707  GDS, sign-off      -0.653 (7)  -4.197      -0.024  497       0       2,136,370
+r07c  (8)      GDS, sign-off      -0.541 (7)  -2.945      -0.034  236       0       2,151,873
+r07e  (8)      GDS, sign-off      -0.277 (7)  -3.646      -0.030  201       0       2,156,353
+r07f  2f52558  GDS, sign-off      +0.073 (7)  0.00        -0.015  253       0       2,214,308
+08    3f899f7  GDS, SIGNOFF PASS  +0.063 (7)  0.00        +0.098  262       0       2,192,390
+====  =======  =================  ==========  ==========  ======  ========  ======  ===============
 
 (1) All of it in the write-back output window against wb_clk_out, which
 is judged only once the clock tree is built.
@@ -58,3 +62,9 @@ slack after placement with ideal clocks.
 (7) Sign-off's figures (build/signoff/full07): setup at the slow corner in
 the functional mode, hold the worst over modes and corners (shift, fast),
 and the detailed router's violations after antenna repair.
+
+(8) Trial builds of run 08, on the commits and changes listed in
+runs/08_signoff_parasitics_and_eco.rst.
+
+runs/signoff.csv is written by the sign-off command's --record run of run
+08 and holds the figures that later runs are compared with.

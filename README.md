@@ -8,20 +8,21 @@ with 32 stream trackers, and writes dirty segments back through a second
 source-synchronous port. It is one flat block, l2p_top, in IHP SG13G2 at
 130 MHz, on four clocks (core_clk, fill_clk, wb_ref_clk, scan_clk).
 
-![Placed l2p: four strips of three banks, the fill and write-back rings at the east corners](doc/images/l2p_placement.png)
+![Routed l2p: strips S1 and S4 on the core edges, S2 and S3 back to back in the middle, the fill and write-back rings at the east corners](doc/images/l2p_routed.png)
 
-**Status: not signed off.** The RTL is frozen at commit 7b0fd6c: it passes
+**Status: SIGNOFF PASS (run 08).** The RTL is frozen at commit 7b0fd6c: it passes
 its testbench, coverage and mutant checks under the sign-off command, and
 the outline is derived from its measured cell area (design specification,
-section 10.1). The full-size layout is placed with scan, and its designed
-clock trees meet their targets at the tree stage (run 05). The first route
-(run 06, stock tree) was taken to GDS without closing: global routing
-overflows 32,859 in the first macro channel of strips S2 and S3, over the
-strips and in the west region, and the detailed router left 68,644
-violations. A whole sign-off run on that layout ended SIGNOFF FAIL, with 21
-checks passed and crossings, routing, antenna, drc, lvs, slack, clocks,
-electrical and record failed (`runs/06_signoff_excerpt.txt`). Every miss
-stands in `signoff/pending`.
+section 10.1). The layout is routed at full size with scan and its designed
+clock trees, repaired by a scripted ECO at sign-off's parasitics, and
+streamed to GDS. A whole `signoff run` on the layout that `make final`
+builds from commit 3f899f7 ended SIGNOFF PASS, with 29 checks passed and
+frozen, rebuilt, levels, faults and record not applicable
+(`runs/08_signoff_excerpt.txt`); `signoff/pending` is empty. Sign-off's
+notes on that run: the kit's extra DRC rules were not run (the
+configuration turns them off, since they take the deck past an hour at this
+size), density was not checked, and the SRAMs are black boxes for DRC and
+LVS.
 
 RTL freeze: later RTL changes need a reason from a report, a review row or
 a failing test.
@@ -38,27 +39,24 @@ Each figure names the run that made it (`runs/table.rst`) and its commit.
 | Coverage of lines and branches | >= 90% | 99.7% / 99.6% | coverage, b2c8227 | met |
 | Mutants caught, all modules | >= 26 of 30 | 27 of 30 (control draw 17 of 20) | mutants, b2c8227 | met |
 | Cells (planned 105,000, ceiling 210,000) | <= 315,000 synthesized | 106,519 | run 02c, 0db7e36 | met |
-| Placed setup slack, core_clk, slow corner | >= -0.385 ns | +0.06 ns | run 02c, 0db7e36 | met |
-| Starting utilization | 62% | 62.0% at synthesis, 71.5% after the tree | runs 01, 05 | met |
-| core_clk skew / insertion delay | 0.6 / 3.0 ns | 0.311 / 2.418 ns (own report, slow, tree stage) | run 05, 5813e74 | met before routing |
-| fill_clk insertion delay | 2.7 ns | 0.802 ns (own report, slow, tree stage) | run 05, 5813e74 | met before routing |
-| Fill lane skew, within / across lanes | 0.5 / 0.8 ns | -0.37 / 0.074 ns slow, -0.16 / 0.034 fast | run 05, 5813e74 | met before routing |
-| Write-back data-to-clock skew per lane | within +-0.5 ns | -0.22 to -0.02 ns, slow and fast | run 05, 5813e74 | met before routing |
-| Setup / hold after the tree, func | >= 0 ns | +0.165 / +0.164 slow, +0.188 / +0.087 fast | run 05, 5813e74 | met before routing |
-| Hold after the tree, shift | >= 0 ns | -0.76 slow, -0.43 fast | run 05, 5813e74 | open |
-| Global routing overflow | 0 | 32,859 | run 06, 026a6e5 | open |
-| Detailed routing violations | 0 | 68,644 | run 06, 026a6e5 | open |
-| Setup and hold in func and shift, both corners, extracted | >= 0 ns | func setup -3.53, func hold -0.053 (fast), shift hold -1.75 | sign-off, run 06 | open |
-| Static IR drop per rail | <= 3% | passed (2 of 2 items) | sign-off, run 06 | met |
-| DRC, LVS, antennas | clean | 13,230 DRC items, 286 shorts, 408 antenna nets | sign-off, run 06 | open |
+| Starting utilization | 62% | 62.0% at synthesis, 72.6% after routing | runs 01, 08 | met |
+| core_clk skew / insertion delay | 0.6 / 3.0 ns | 0.431 / 2.678 ns (own report, slow, routed) | run 08, 3f899f7 | met |
+| fill_clk insertion delay | 2.7 ns | 0.809 ns (own report, slow, routed) | run 08, 3f899f7 | met |
+| Fill lane skew, within / across lanes | 0.5 / 0.8 ns | 0.367 / 0.063 ns slow, 0.158 / 0.028 ns fast | run 08, 3f899f7 | met |
+| Write-back data-to-clock skew per lane | within +-0.5 ns | -0.238 to -0.076 ns slow, -0.108 to -0.032 ns fast | run 08, 3f899f7 | met |
+| Global routing overflow | 0 | 262 gcell edges over, 4 tracks at most (detailed routing resolves them) | run 08, 3f899f7 | open at global route |
+| Detailed routing violations | 0 | 0 | run 08, 3f899f7 | met |
+| Setup and hold in func and shift, both corners, extracted | >= 0 ns | setup +0.063 (slow), hold +0.098 (fast), shift hold +0.100 (fast) | sign-off, run 08, 3f899f7 | met |
+| Static IR drop per rail | <= 3% | 0.17% VDD, 0.12% VSS | sign-off, run 08, 3f899f7 | met |
+| DRC, LVS, antennas | clean | 0 DRC markers, 0 LVS faults, 0 antenna nets | sign-off, run 08, 3f899f7 | met |
 
-The clock figures come from the project's own reports on the tree-stage
-database with placement parasitics, not from sign-off. The throughput and
-latency figures rest on the kit's behavioural SRAM model. Three mutants
-survive because no stimulus can reach them: the eviction phase of miss
-entry 0 (the wrong index ORs to the same value), a staged word bit of the
-write-back queue (its compare cannot fire) and a row bit of write-back queue
-entry 4 (at most four reads are outstanding).
+The clock figures come from the project's own reports on the routed
+database with the flow's extracted parasitics, not from sign-off. The
+throughput and latency figures rest on the kit's behavioural SRAM model.
+Three mutants survive because no stimulus can reach them: the eviction
+phase of miss entry 0 (the wrong index ORs to the same value), a staged
+word bit of the write-back queue (its compare cannot fire) and a row bit of
+write-back queue entry 4 (at most four reads are outstanding).
 
 ## Using it
 
@@ -70,9 +68,11 @@ step each one runs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks (lock, design, bench, mutants, coverage), the four-state check, the flow at full size through detailed placement, the early sign-off run, the floorplan check, the scan shift simulation and the equivalence proofs of the placed netlist, each with its self-test |
+| `make ci` | the test command: sign-off function checks (lock, design, bench, mutants, coverage), the four-state check, the flow at full size to GDS, the early sign-off run, the floorplan check, sign-off's layout and timing checks on the routed layout, and the scan shift simulation, the equivalence proof and the clock, lane and utilization reports of the routed database, each with its self-test |
 | `make place` | synthesis and the layout stages up to detailed placement, a DEF under `build/l2p/STAGE/` for each |
-| `make cts`, `make groute`, `make droute`, `make final` | the clock trees, global and detailed routing, and the final reports with the GDS |
+| `make cts`, `make groute`, `make droute`, `make eco`, `make final` | the clock trees, global and detailed routing, the timing ECO of the routed layout at sign-off's parasitics, and the final reports with the GDS |
+| `make signoff-layout` | sign-off's constrained, sdc, exceptions, macros, grid, routing and slack checks on the routed layout |
+| `make clock-reports CHECK_STAGE=final` | the project's clock tree, fill lane, write-back lane and utilization reports |
 | `make early` | `signoff run --early` on the placed DEF |
 | `make check` | the floorplan and scan targets of the placed design and the flow's settings |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
