@@ -129,3 +129,18 @@ Sign-off's notes: the kit's extra DRC rules were not run, since the
 configuration turns them off at this size; density was not checked; the
 SRAMs are black boxes for DRC and LVS; activity for power comes from a run
 without cell delays.
+
+CI
+--
+
+.ci/run on a clean clone of commit d509045 with an empty HOME passed all 14
+steps in 26 min 16 s: the function checks, the four-state check and its
+self-test, the flow to GDS, the early sign-off run, the floorplan check and
+its bad case, sign-off's layout and timing checks on the routed layout
+(SIGNOFF PARTIAL, 7 passed), and on the routed database the scan shift
+simulation, the equivalence proof against the RTL (eqcheck: EQUIVALENT) and
+the clock, lane and utilization reports, each with its self-test. The
+flow's databases after global routing, detailed routing and the ECO had the
+same hashes there as in run 08 (fff5de24b539, 4dc2e17df852, 1ddfe8a2fe88),
+so the run repeats exactly at 8 threads.
+

@@ -80,6 +80,10 @@ step each one runs.
 | `make model` | the protocol models (outside CI; needs the rumur package) |
 
 `build/` is created by the build. CI runs `.ci/run`, which calls `make ci`.
+On a clean clone of commit d509045 with an empty HOME, `make ci` passed 14
+steps and failed none in 26 min 16 s on 8 layout threads, and its layout
+databases after global routing, detailed routing and the ECO had the same
+hashes as those of run 08.
 
 ## Documents
 
