@@ -63,9 +63,10 @@ starting point (Metal2 0.65, Metal3 0.5, 0.15 above):
 .. code-block:: text
 
    Total   3590312   1870631   52.10%   12 / 17 / 75667
-   [WARNING GRT-1285] 4284 nets must cross the edge of the area from
-   (331.2, 626.4) to (1929.6, 1144.8) um, but at these settings the router
-   counts 3144 tracks across it
+
+The router warned that 4,284 nets must cross the edge of the area from
+(331.2, 626.4) to (1929.6, 1144.8) um, against 3,144 tracks across it at
+these settings.
 
 The overflow lies over strips S2 and S3 and in their channels. North-south
 wires out of band M can cross a strip only in the 40 um channels between

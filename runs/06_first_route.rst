@@ -22,8 +22,9 @@ parasitics ended as below.
 .. code-block:: text
 
    Total   4486318   2075117   46.25%   9 / 8 / 32859
-   [WARNING GRT-9012] 16% of the die asks for more than detailed routing
-   can fill, up to 230% near (1152.0, 1180.8) um.
+
+The router warned that 16% of the die asked for more than detailed routing
+can fill, up to 230% near (1152.0, 1180.8) um.
 
 The worst spots lie in the first channel of strips S2 and S3 (x about
 1,115 to 1,155 um), over the strips on Metal5 and in the west region,
@@ -47,12 +48,7 @@ iteration 5, passes     188,740, 179,968, 135,072
 ======================  ==========
 
 Further passes of the last iteration brought the count to 68,644, where the
-router stopped:
-
-.. code-block:: text
-
-   [WARNING DRT-9910] 68644 violations are left after 4 rounds; this call
-   does not close the route.
+router stopped with a warning that the call does not close the route.
 
 The violations left are given below by kind (5_route_drc.rpt).
 
@@ -72,12 +68,8 @@ of global routing has to be removed first, by the floorplan, and detailed
 routing started only from a global route without overflow.
 
 Fill was placed and the GDS merged (the kit's cells and both SRAMs). The
-flow's final report stopped at extraction, which keeps no parasitics on a
-layout with shorts:
-
-.. code-block:: text
-
-   [ERROR RCX-0577] 4238 faults of the layout; no parasitics are kept.
+flow's final report stopped at extraction, which reported 4,238 faults of
+the layout and kept no parasitics.
 
 Sign-off
 --------
@@ -99,7 +91,5 @@ and runs/06_signoff_excerpt.txt holds the report's lines.
    FAIL  crossings    4 of 5 items passed    (shift-mode entry matched nothing)
    ERROR record       0 of 1 items passed    (no row in runs/signoff.csv)
 
-.. figure:: ../doc/images/l2p_routed.png
-
-   The routed layout of run 06, signal wiring on Metal2 to Metal5. Metal5
-   runs east to west over the strips and the bands.
+The picture of this layout was doc/images/l2p_routed.png at commit 336e185.
+That file now shows the layout of run 08.

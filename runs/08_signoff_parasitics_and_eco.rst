@@ -37,7 +37,7 @@ Trial  Setup (ns)      Endpoints    Shift hold, fast (ns)       Other misses
 07     -0.653          48           -0.024 (9 endpoints)        netlist unreadable,
                                                                 13 slew pins
 r07c   -0.541          27           -0.034 (10)                 2 ports unbuffered
-r07e   -0.277          46           -0.030 (1, fill_rst_n)      none
+r07e   -0.277          46           -0.030 (1, fill_rst_n)        none
 =====  ==============  ===========  ==========================  ====================
 
 In r07c, rtl, structure, equiv, gatesim, power, ir, parasitics, crossings,
@@ -63,17 +63,20 @@ The ECO stage extracts the routed layout with the kit's rules and the
 vias above, scales the capacitance to sign-off's corners, repairs setup and
 hold, routes the changed nets again and extracts again, in rounds:
 
-=====  ======================  ======================  ===========  =========
-Trial  Routed (setup / hold)   After the rounds        Cells moved  Nets
-=====  ======================  ======================  ===========  =========
-r07d   -0.34 / +0.07           -0.01, +0.06 (2 rounds) 371, 55      732, 109
-r07e   -0.21 / +0.08           +0.05 (1 round)         n/a          n/a
-r07e   -0.32 / +0.07 (1)       -0.15, -0.11, -0.06     833, 97      1,537
-r07f   -0.40 / +0.05           +0.06 / +0.10 (1 round) 547          1,005
-=====  ======================  ======================  ===========  =========
+=====  ======================  ============================  ===========  ==========
+Trial  Routed (setup / hold)   After each round              Cells moved  Nets
+=====  ======================  ============================  ===========  ==========
+r07d   -0.34 / +0.07           -0.01; +0.06 / +0.10          371, 55      732, 109
+r07e   -0.21 / +0.08           +0.05 / +0.10                 n/a          n/a
+r07e   -0.32 / +0.07 (1)       -0.11; -0.07 / +0.11          833, 97      1,537, 198
+r07e   -0.32 / +0.07 (2)       -0.15; -0.11; -0.06 / +0.11   n/a          n/a
+r07f   -0.40 / +0.05           +0.06 / +0.10                 547          1,005
+=====  ======================  ============================  ===========  ==========
 
 (1) The ECO of r07e run again with the LEF's via resistance in the
-extraction only, at margins 0.05 and then 0.15 ns.
+extraction only, at 0.05 ns of setup margin and two rounds.
+
+(2) The same at 0.15 ns of setup margin and three rounds.
 
 With the vias right in the estimates as well (r07f), one round closed
 setup in the ECO's own view. Each round took 25 to 40 s, and detailed
@@ -130,6 +133,13 @@ configuration turns them off at this size; density was not checked; the
 SRAMs are black boxes for DRC and LVS; activity for power comes from a run
 without cell delays.
 
+.. figure:: ../doc/images/l2p_routed.png
+
+   The routed layout of run 08 (make doc/images/l2p_routed.png from the
+   final DEF), signal wiring on Metal2 to Metal5: strips S1 and S4 on the
+   core edges, S2 and S3 back to back in the middle with their 200 um
+   channels, the ring buffers at the east corners.
+
 CI
 --
 
@@ -138,7 +148,7 @@ steps in 26 min 16 s: the function checks, the four-state check and its
 self-test, the flow to GDS, the early sign-off run, the floorplan check and
 its bad case, sign-off's layout and timing checks on the routed layout
 (SIGNOFF PARTIAL, 7 passed), and on the routed database the scan shift
-simulation, the equivalence proof against the RTL (eqcheck: EQUIVALENT) and
+simulation, the equivalence proof against the RTL (equivalent) and
 the clock, lane and utilization reports, each with its self-test. The
 flow's databases after global routing, detailed routing and the ECO had the
 same hashes there as in run 08 (fff5de24b539, 4dc2e17df852, 1ddfe8a2fe88),
