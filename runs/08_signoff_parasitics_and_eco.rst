@@ -114,7 +114,11 @@ build/l2p, in 298 s of flow stages after synthesis:
 A whole sign-off run with --record (build/signoff/full08, -j 12, about
 1,390 s) ended SIGNOFF PASS, with 29 checks passed and frozen, rebuilt,
 levels, faults and record not applicable. runs/08_signoff_excerpt.txt holds
-its check lines, and runs/signoff.csv the figures that it wrote.
+its check lines, and runs/signoff.csv the figures that it wrote. A second
+whole run on the same layout without --record, at commit 365cc50
+(build/signoff/full08b, about 1,510 s), ended SIGNOFF PASS with 30 checks
+passed, the record check among them (18 of 18 figures within 2% of
+runs/signoff.csv).
 
 ======================================  ==========  ===========================
 Item                                    Figure      Corner, mode

@@ -18,7 +18,9 @@ clock trees, repaired by a scripted ECO at sign-off's parasitics, and
 streamed to GDS. A whole `signoff run` on the layout that `make final`
 builds from commit 3f899f7 ended SIGNOFF PASS, with 29 checks passed and
 frozen, rebuilt, levels, faults and record not applicable
-(`runs/08_signoff_excerpt.txt`); `signoff/pending` is empty. Sign-off's
+(`runs/08_signoff_excerpt.txt`); a second whole run on the same layout,
+without `--record`, passed 30 checks, the record check among them.
+`signoff/pending` is empty. Sign-off's
 notes on that run: the kit's extra DRC rules were not run (the
 configuration turns them off, since they take the deck past an hour at this
 size), density was not checked, and the SRAMs are black boxes for DRC and
