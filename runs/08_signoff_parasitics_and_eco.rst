@@ -158,3 +158,16 @@ flow's databases after global routing, detailed routing and the ECO had the
 same hashes there as in run 08 (fff5de24b539, 4dc2e17df852, 1ddfe8a2fe88),
 so the run repeats exactly at 8 threads.
 
+Weak points
+-----------
+
+- Global routing still ends about 260 over, 4 tracks at most on an edge,
+  in the channels of the middle strips; detailed routing resolves it.
+- The flow repairs hold in the functional mode only. Shift-mode hold rests
+  on the scan_clk balance and the delay cells, with 0.100 ns left at the
+  fast corner in run 08.
+- The scan_clk balance is measured at the tree stage with placement
+  parasitics, and the ECO repairs against its own extraction, which agreed
+  with sign-off's to within 0.01 ns of setup slack in run 08 (+0.07 against
+  +0.063 ns).
+

@@ -24,7 +24,10 @@ without `--record`, passed 30 checks, the record check among them.
 notes on that run: the kit's extra DRC rules were not run (the
 configuration turns them off, since they take the deck past an hour at this
 size), density was not checked, and the SRAMs are black boxes for DRC and
-LVS.
+LVS. Global routing still ends about 260 over, which detailed routing
+resolves, and the flow repairs hold in the functional mode only: shift-mode
+hold rests on the scan_clk balance and the delay cells in front of the
+chains and the synchronizers (runs/08).
 
 RTL freeze: later RTL changes need a reason from a report, a review row or
 a failing test.
