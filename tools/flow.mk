@@ -12,6 +12,10 @@ LAYPNR        ?= $(shell command -v laypnr)
 # synthesize FILE_LIST, SDC, NETLIST, STAT, LOG
 synthesize = PLATFORM_DIR=$(PLATFORM_DIR) $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) $(SYNTH_THREADS) > $(5) 2>&1
 
+# unit_cells FILE_LIST, SDC, REPORT, LOG: cells of each unit, with the units'
+# borders kept
+unit_cells = PLATFORM_DIR=$(PLATFORM_DIR) $(GATESYN) tools/unit_cells.tcl $(1) $(2) $(3) $(SYNTH_THREADS) > $(4) 2>&1
+
 # Stages of OpenROAD-flow-scripts
 layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   L2P_NETLIST=$(CURDIR)/$(BUILD)/synth/l2p_top.v \
