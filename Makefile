@@ -87,6 +87,20 @@ $(eval $(call stage,droute,5_2_route 5_3_fillcell 5_route 5_route.sdc,5_route,$(
 # writes its database as the step's own (flow/eco.tcl)
 $(eval $(call stage,eco,6_1_fill 6_1_fill.sdc,6_1_fill,$(BUILD)/droute/l2p_top.def,flow/clock.mk flow/route.mk flow/eco.tcl flow/scale_spef.py))
 
+# The ECO stage must stop on shift-mode hold that it cannot repair: a copy
+# of the routed database with such constraints, in a flow variant of its own
+ECO_SELFTEST := $(LAYOUT_HOME)/results/ihp-sg13g2/l2p/shift_selftest
+
+.PHONY: eco-selftest
+eco-selftest: $(BUILD)/droute/l2p_top.def
+	rm -rf $(ECO_SELFTEST)
+	mkdir -p $(ECO_SELFTEST)
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_SELFTEST)/
+	! $(layout_flow) FLOW_VARIANT=shift_selftest \
+	  L2P_SHIFT_SDC=$(CURDIR)/tests/cases/shift_hold_beyond_repair.sdc do-6_1_fill \
+	  > $(ECO_SELFTEST)/eco.log 2>&1
+	grep "FLW-0965" $(LAYOUT_HOME)/logs/ihp-sg13g2/l2p/shift_selftest/6_1_fill.log
+
 # Final: reports on the extracted layout and the GDS. The DEF is the flow's
 # own, written before extraction and streamed to the GDS, so the two agree.
 .PHONY: final

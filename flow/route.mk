@@ -37,6 +37,8 @@ export POST_DENSITY_FILL_TCL = $(L2P_ROOT)/flow/eco.tcl
 export L2P_RCX_RULES        = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export L2P_ECO_SETUP_MARGIN = 0.15
 export L2P_ECO_HOLD_MARGIN  = 0.05
+export L2P_SHIFT_SDC        = $(L2P_ROOT)/constraints/l2p_shift.sdc
+export L2P_ECO_SHIFT_HOLD_MARGIN = 0.0
 export L2P_ECO_ROUNDS       = 4
 # The fill step clears the routing settings, so the ECO takes its own copies
 export L2P_ECO_ROUTE_ITERATIONS = $(DETAILED_ROUTE_END_ITERATION)
