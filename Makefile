@@ -204,8 +204,8 @@ CHECK_DB ?= $(RESULTS)/$(database_$(CHECK_STAGE)).odb
 parasitics_place  := placement
 parasitics_cts    := placement
 parasitics_groute := global
-parasitics_droute := extracted
-parasitics_final  := $(if $(wildcard $(RESULTS)/6_final.spef),spef:$(RESULTS)/6_final.spef,extracted)
+parasitics_droute := scaled:$(CHECK_DIR)/extracted
+parasitics_final  := scaled:$(CHECK_DIR)/extracted
 CHECK_PARASITICS ?= $(parasitics_$(CHECK_STAGE))
 CHECK_CLOCKS     ?= $(if $(filter place,$(CHECK_STAGE)),ideal,propagated)
 
@@ -341,6 +341,25 @@ clock-reports:
 	@status=0; \
 	for target in clock-report fill-skew wb-skew utilization; do $(MAKE) --no-print-directory -s $$target || status=1; done; \
 	exit $$status
+
+# Worst setup paths of the stage by unit, wire length, layer and repair
+# cells, with the wires extracted and scaled to sign-off's slow corner
+.PHONY: setup-paths
+setup-paths: $(CHECK_DB)
+	mkdir -p $(CHECK_DIR)
+	$(call report,setup_paths,slow,$(REPORT_SDC))
+
+setup-paths: CHECK_PARASITICS = scaled:$(CHECK_DIR)/setup_paths
+
+# Capacitance per um of each routed layer, fitted to the nominal extraction
+.PHONY: layer-capacitance
+layer-capacitance: $(CHECK_DB)
+	mkdir -p $(CHECK_DIR)
+	$(call report,layer_capacitance,slow,$(REPORT_SDC))
+	python3 flow/fit_layer_capacitance.py $(CHECK_DIR)/layer_capacitance.txt
+
+layer-capacitance: CHECK_PARASITICS = extracted
+layer-capacitance: export L2P_TABLE = $(CHECK_DIR)/layer_capacitance.txt
 
 # Bad inputs: the placed database timed as if it had its trees, wb_clk_out
 # 2 ns late, and a database without a floorplan. Every report must fail.

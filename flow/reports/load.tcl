@@ -15,29 +15,50 @@ switch $corner {
   fast { set stdcell_lib sg13g2_stdcell_fast_1p32V_m40C.lib; set sram_corner fast_1p32V_m55C }
   default { error "unknown corner $corner" }
 }
+define_corners $corner
 read_liberty $platform/lib/$stdcell_lib
 foreach macro $macros {
   read_liberty $sram_lib/${macro}_$sram_corner.lib
 }
 
-# Database and constraints
+# Database
 read_db $::env(L2P_DB)
-set ::clock_tree_built [expr {$::env(L2P_CLOCKS) eq "propagated"}]
-read_sdc $::env(L2P_SDC)
 
 # Parasitics
-source $platform/setRC.tcl
+# The flow's own wire values and via resistances, for the estimates and
+# the extraction
+source [file join [file dirname [info script]] .. layer_rc.tcl]
 set parasitics $::env(L2P_PARASITICS)
 switch -glob $parasitics {
   placement { estimate_parasitics -placement }
   global    { estimate_parasitics -global_routing }
-  extracted {
+  extracted -
+  scaled:*  {
+    # Extracted with the kit's rules, and read back from a SPEF so that the
+    # coupling capacitance counts as at sign-off, with the capacitance
+    # scaled to sign-off's corner for scaled:FILE
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+    if {$parasitics eq "extracted"} {
+      set spef [file join [file dirname $::env(L2P_DB)] l2p_report_$corner]
+      set scale 1.0
+    } else {
+      set spef [string range $parasitics 7 end]
+      set scale [dict get {slow 1.12 fast 0.88} $corner]
+    }
+    write_spef $spef.$corner.nominal
+    exec python3 [file join [file dirname [info script]] .. scale_spef.py] $scale $spef.$corner.nominal $spef.$corner
+    read_spef $spef.$corner
   }
   spef:*    { read_spef [string range $parasitics 5 end] }
   default   { error "unknown parasitics $parasitics" }
 }
+
+# Constraints
+# Read after the parasitics, so that the port budgets follow the clock
+# arrivals of the wires
+set ::clock_tree_built [expr {$::env(L2P_CLOCKS) eq "propagated"}]
+read_sdc $::env(L2P_SDC)
 
 # Figures
 set failures 0
