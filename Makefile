@@ -394,3 +394,6 @@ ci:
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)
+
+# Hand-off views
+include flow/handoff.mk

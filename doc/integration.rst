@@ -32,11 +32,24 @@ wb_clk_out  the block                    wb_ref_clk forwarded with the write-bac
 scan_clk    tester                       25 MHz, shift mode only
 =========== ============================ ===================================================
 
-The block's core_clk tree has an insertion delay of about 3.0 ns. The port
-budgets of section 6 count from the mean arrival of core_clk at the block's
-port registers, so the chip's clock tree must deliver core_clk to the
-registers of the command block and the dispatcher in step with that
-arrival.
+The insertion delays of the block's clock trees are given below, from the
+clock pin to the earliest and the latest register, as the timing models of
+section 6.3 hold them for an ideal edge at the pin (ns). They include the 5%
+derates of the block's constraints.
+
+=========== ============= =============
+Clock       Slow corner   Fast corner
+=========== ============= =============
+core_clk    2.289..2.738  1.033..1.262
+fill_clk    0.359..0.794  0.155..0.346
+wb_ref_clk  0.669..0.760  0.303..0.333
+=========== ============= =============
+
+The port budgets of section 6 count from the mean arrival of core_clk at
+the block's port registers, so the chip's clock tree must deliver core_clk
+to the registers of the command block and the dispatcher in step with that
+arrival. fill_clk and wb_ref_clk come from the flash PHY, whose pin timing
+is given against the clock pins in section 6.2.
 
 
 2 Resets
@@ -44,8 +57,21 @@ arrival.
 
 The three resets are active low and asynchronous at the pins. Each pin must
 be free of glitches, because a pulse shorter than its minimum length can
-reset part of a domain only. The minimum lengths are in the interface
-specification, section 11.
+reset part of a domain only. Each reset must stay asserted for at least the
+time below, which follows from its synchronizers (interface specification,
+section 11.1).
+
+=========== ===================================================
+Reset       Minimum asserted time
+=========== ===================================================
+core_rst_n  4 core_clk cycles, 30.8 ns
+fill_rst_n  4 fill_clk cycles and 6 core_clk cycles, 46.2 ns
+wb_rst_n    4 wb_ref_clk cycles and 6 core_clk cycles, 46.2 ns
+=========== ===================================================
+
+Each reset pin reaches only the first stage of its synchronizers, and its
+wire inside the block is bounded to one core_clk period, so the chip needs
+no timing of its own on the reset nets beyond a clean edge.
 
 - core_rst_n resets the core side. The read dispatcher must be reset with
   it.
@@ -117,30 +143,82 @@ obligations.
    wb_rst_n.
 
 
-5 Pin sides
-===========
+5 Pins and supplies
+===================
 
-The pins are placed on two edges of the block as below. The supply pins are
-on TopMetal2, and signals use Metal1 to Metal5.
+5.1 Outline and signal pins
+---------------------------
 
-=========== ================================================================
-Edge        Pins
-=========== ================================================================
-west        core_clk at mid-height, the cmd\_ pins and core_rst_n from
-            40 um above the south corner to 300 um below the north corner,
-            the scan pins from 280 to 40 um below the north corner
-east        fill\_ pins with fill_clk and fill_rst_n among the data lanes,
-            250 to 450 um from the south corner, north of the fill buffer.
-            disp\_ pins between 500 um from either corner. wb\_ pins with
-            wb_ref_clk, wb_clk_out and wb_rst_n among the data lanes, 250 to
-            450 um from the north corner, south of the write-back buffer
-north       none
-south       none
-=========== ================================================================
+The block is 3,500.16 um wide and 1,780.38 um high, with its long side east
+to west. Its 457 signal pins lie on the west and east edges only, on Metal3
+and Metal5, each 0.2 um wide and reaching 0.72 um into the block. The
+groups below are placed as the abstract LEF gives them, with positions
+counted along the edge from the south corner.
+
+==================== ===== ============== ===== ========== ==========
+Group                Edge  Layers         Pins  From (um)  To (um)
+==================== ===== ============== ===== ========== ==========
+cmd\_, core_rst_n    west  Metal3, Metal5   169     239.82    1479.66
+core_clk             west  Metal3             1     886.62     886.62
+scan\_               west  Metal3, Metal5    35    1500.66    1697.22
+fill\_               east  Metal3            35     273.42     301.98
+disp\_               east  Metal3, Metal5   181     500.22     787.50
+wb\_                 east  Metal3            36    1500.66    1530.06
+==================== ===== ============== ===== ========== ==========
+
+The fill\_ group holds fill_clk and fill_rst_n amid the data lanes, north of
+the fill buffer. The wb\_ group holds wb_ref_clk, wb_clk_out and wb_rst_n
+amid the data lanes, south of the write-back buffer. The west edge carries
+106 pins on Metal3 and 99 on Metal5, and the east edge 172 on Metal3 and 80
+on Metal5. No pin lies on the north or south edge.
+
+5.2 Supply pins and grid
+------------------------
+
+The block has one supply, VDD and VSS. Each is a pin of 23 stripes on
+TopMetal2, 2.2 um wide and across the whole width of the block, with VDD
+centered at y = 81.64 + 75.6 k um and VSS at y = 43.84 + 75.6 k um
+(k = 0 to 22). The abstract obstructs every layer from Metal1 to TopMetal2
+over the whole block, so the chip routes no wire across it. The chip's grid
+must join every stripe end to end on TopMetal2 at the west and east edges,
+with stripes of the same width on the same centres.
+
+Inside the block the stripes feed the grid below.
+
+========== =========== ========== ============ ==========================================
+Layer      Direction   Width (um) Pitch (um)   Use
+========== =========== ========== ============ ==========================================
+Metal1     east-west   0.44       row          rails of the standard cells
+TopMetal1  north-south 2.2        75.6 a net   from the rails up to TopMetal2
+TopMetal2  east-west   2.2        75.6 a net   the block's supply pins
+Metal5     east-west   1.8        30.24        straps over the SRAMs onto their Metal4
+                                               pins VDD!, VDDARRAY! and VSS!
+========== =========== ========== ============ ==========================================
+
+The SRAM supplies VDD! and VDDARRAY! join VDD, and VSS! joins VSS, inside the
+block, so the chip sees VDD and VSS only.
+
+5.3 IR drop
+-----------
+
+The chip's budget for static IR drop is 3% of the supply on each rail, from
+its supply pads to every cell. The block takes the share below, measured
+from its TopMetal2 pins at the sign-off of run 08, and the chip's grid must
+keep its own static drop from the pads to the block's pins within the rest.
+
+====== ====== ================ ==================
+Rail   Limit  Block, run 08    Left to the chip
+====== ====== ================ ==================
+VDD    3%     0.17%            2.83%
+VSS    3%     0.12%            2.88%
+====== ====== ================ ==================
 
 
 6 Timing at the boundary
 ========================
+
+6.1 Port budgets
+----------------
 
 The block's port budgets are the ones below. The core_clk budgets count from
 the mean arrival of core_clk at the block's port registers, at the slow
@@ -160,28 +238,170 @@ core_rst_n, fill_rst_n, wb_rst_n asynchronous, synchronized inside the block
 scan_in, scan_out, scan_en       set by the shift mode constraints at 25 MHz
 ================================ ===================================================
 
-The block's static IR drop stays within 3% of the supply on each rail,
-measured from its TopMetal2 supply pins. The chip's own grid drop adds to
-it, so the chip must keep its drop to the block's pins within what remains
-of the chip's budget.
+6.2 Flash PHY pins
+------------------
+
+The flash PHY's own timing run reads the block as SDC constraints on the PHY
+side of the fill and write-back pins (l2p_phy_slow.sdc and
+l2p_phy_fast.sdc, section 7), and not as a Liberty cell of the block's east
+interface. Both ports are source-synchronous, so the PHY needs a window at
+the pins against the clock that travels with the data, which SDC states
+directly. A Liberty cell would give wb_data and wb_clk_out as two separate
+delays from wb_ref_clk, and the PHY's run would have to instantiate the
+block to use it.
+
+In each file every fill_data and fill_valid pin has an output delay against
+the falling edge of fill_clk, on which the block captures. The PHY's
+constraints must define fill_clk on its fill_clk output before the file is
+read. The file also defines wb_clk_out as a clock at the PHY's input and
+gives every wb_data and wb_valid pin its earliest and latest change against
+it. The figures hold at the block's pins, with the block's 5% derates and
+without clock uncertainty, which the PHY's run sets for its own clocks. The
+wires between the PHY and the block are not included, and the chip must add
+them.
+
+The fill pins need the setup and hold below against the rising edge of
+fill_clk, as timed on the routed block of run 08, commit 403b4cc (ns).
+
+============  ======  =======  =======  ============  ===========
+Group         Corner  Setup    Hold     Setup margin  Hold margin
+============  ======  =======  =======  ============  ===========
+fill lane 0   slow    -4.984   -4.832   4.384         4.232
+fill lane 0   fast    -5.004   -4.927   4.404         4.327
+fill lane 1   slow    -4.962   -4.849   4.362         4.249
+fill lane 1   fast    -4.999   -4.934   4.399         4.334
+fill lane 2   slow    -4.946   -4.842   4.346         4.242
+fill lane 2   fast    -4.993   -4.931   4.393         4.332
+fill lane 3   slow    -4.986   -4.825   4.386         4.225
+fill lane 3   fast    -5.004   -4.924   4.404         4.324
+fill_valid    slow    -4.931   -4.904   4.331         4.304
+fill_valid    fast    -4.985   -4.955   4.385         4.355
+============  ======  =======  =======  ============  ===========
+
+The write-back data change at the pins as below against the rising edge of
+wb_clk_out, on the same block (ns).
+
+============  ======  ========  =======  ============  ===========
+Group         Corner  Earliest  Latest   Early margin  Late margin
+============  ======  ========  =======  ============  ===========
+wb lane 0     slow    -0.206    0.014    0.294         0.486
+wb lane 0     fast    -0.093    0.004    0.407         0.496
+wb lane 1     slow    -0.272    0.005    0.228         0.495
+wb lane 1     fast    -0.123    0.000    0.377         0.500
+wb lane 2     slow    -0.260    -0.097   0.240         0.597
+wb lane 2     fast    -0.119    -0.052   0.381         0.552
+wb lane 3     slow    -0.266    -0.018   0.234         0.518
+wb lane 3     fast    -0.121    -0.010   0.379         0.510
+wb_valid      slow    -0.297    -0.150   0.203         0.650
+wb_valid      fast    -0.134    -0.073   0.366         0.573
+============  ======  ========  =======  ============  ===========
+
+A negative setup lets the data arrive after the edge, and a negative hold
+lets it change before the edge. The margins are what is left inside the
+windows of section 4 (±0.6 ns for fill, ±0.5 ns for write-back). Sign-off
+also counts the clock uncertainty of the constraints against them (0.3 ns
+for setup, 0.05 ns for hold), so its slack is the margin less that
+uncertainty. make handoff prints both tables into phy_timing.rst, from which
+they are replaced when a later run is signed off.
+
+6.3 Timing models
+-----------------
+
+The Liberty models l2p_top_slow.lib and l2p_top_fast.lib describe the block
+as one cell in functional mode, each written in a session of its own from
+the routed database at its corner. Each cmd\_ input has setup and hold
+against core_clk, and each disp\_ output and cmd_ready a delay from
+core_clk. fill_data and fill_valid have setup and hold against the falling
+edge of fill_clk. wb_data and wb_valid have a delay from wb_ref_clk, beside
+the arc from wb_ref_clk to wb_clk_out. The clock pins carry the insertion
+delays of section 1.
+
+The models hold the block's 5% derates and no clock uncertainty, so the chip
+sets uncertainty on its clocks as usual and must not derate the model's
+arcs again. They were written without driving cells on the block's inputs,
+so that the chip's own drivers are timed once. The multicycle setting of the
+write-back pins (0 for setup and -1 for hold against wb_clk_out) is a
+constraint of the ports and not part of the model, so a chip that times
+those pins must set it as l2p_func.sdc does.
+
+Read back under a top that holds the block as one cell, with the same port
+constraints, each model gives the block's own port slack within 0.005 ns at
+cmd_valid, cmd_data[0], cmd_ready, disp_valid[0], disp_ppa[0],
+fill_data[0], fill_valid, wb_data[0] and wb_valid. Note that the model
+cannot give back the clock reconvergence credit of the wb_ref_clk tree,
+which the write-back data and wb_clk_out share inside the block. A chip run
+on the model is therefore pessimistic on wb_data and wb_valid by that
+credit, about 0.06 ns at the slow corner and 0.03 ns at the fast one, and
+section 6.2 gives the exact figures. In this comparison the core_clk port
+delays count from the clock pin, since the top has no registers to refer
+to, so its core_clk slacks are not the sign-off figures.
 
 
 7 Hand-off views
 ================
 
-The Makefile builds the views below from the routed database. They are
-generated and are not kept in the repository.
+make handoff writes the views below into build/l2p/handoff/ from the final
+database after the ECO (6_final.odb and the files beside it). They are
+generated and are not kept in the repository. Each view has a target of its
+own, named in the table, and the tables name the database through the make
+variable HANDOFF_RUN (run 08, commit 403b4cc for the figures above).
 
-================== ============================================================
-View               Content
-================== ============================================================
-GDS                the routed block merged with the SRAM layouts
-LEF                the abstract, with pins, supply pins and obstructions
-Liberty            timing models of the block at the slow and fast corners
-netlist            the routed Verilog netlist, scan chains stitched
-SPEF               parasitics of the routed block, maximum and minimum RC
-SDC                constraints for the func and shift modes
-flash PHY view     pin timing of the fill and write-back ports for the PHY
-skew reports       per-lane skew of the fill and write-back ports at both
-                   corners
-================== ============================================================
+========================= =============== ==================================================
+File                      Target          Content
+========================= =============== ==================================================
+l2p_top.gds               handoff-gds     the routed block merged with the SRAM layouts,
+                                          the copy that sign-off checks
+l2p_top.lef               handoff-lef     abstract with the signal and supply pins, their
+                                          antenna values, and obstructions on every layer
+lef_pins.txt              handoff-lef     pins by edge and layer against the DEF, and the
+                                          positions of section 5
+l2p_top_slow.lib          handoff-liberty timing model at the slow corner
+l2p_top_fast.lib          handoff-liberty timing model at the fast corner
+liberty_readback.txt      handoff-liberty port slack of each model against the block
+clock_insertion.txt       handoff-liberty insertion delays of section 1, from the models
+l2p_top.v                 handoff-netlist routed netlist with the scan chains stitched,
+                                          without fill cells and antenna diodes
+l2p_top_pg.v              handoff-netlist every cell with its supply pins, for LVS at the
+                                          chip level
+l2p_top_max.spef          handoff-spef    extracted parasitics with the capacitance times
+                                          1.12, for the slow corner
+l2p_top_min.spef          handoff-spef    the same times 0.88, for the fast corner
+l2p_func.sdc              handoff-sdc     copy of the functional constraints, which
+                                          source /opt/signoff/sdc.tcl for the port budgets
+l2p_shift.sdc             handoff-sdc     copy of the shift mode constraints
+l2p_func_propagated.sdc   handoff-sdc     the functional constraints as the routed
+                                          database gives them, with propagated clocks and
+                                          the budgets referred to a named register
+l2p_shift_propagated.sdc  handoff-sdc     the same for the shift mode
+l2p_phy_slow.sdc          handoff-phy     flash PHY view of section 6.2, slow corner
+l2p_phy_fast.sdc          handoff-phy     the same at the fast corner
+phy_timing.txt            handoff-phy     the tables of section 6.2 as text
+phy_timing.rst            handoff-phy     the same tables as reStructuredText
+fill_lanes_slow.txt       handoff-lanes   fill data against fill_clk from pin to capture,
+                                          within each byte lane and across lanes
+fill_lanes_fast.txt       handoff-lanes   the same at the fast corner
+wb_lanes_slow.txt         handoff-lanes   write-back data against wb_clk_out at the pins,
+                                          in each byte lane
+wb_lanes_fast.txt         handoff-lanes   the same at the fast corner
+========================= =============== ==================================================
+
+The tool logs are kept in logs/ and the intermediate files in work/. The
+target fails when a view is missing or empty, when a log holds an error, or
+when one of the checks below fails. make handoff-selftest shows each check
+failing on a bad copy of its input.
+
+============ ==========================================================================
+View         Check
+============ ==========================================================================
+LEF          every signal pin on the edge, layer and rectangle of the DEF, VDD and VSS
+             on TopMetal2 with the DEF's stripes, obstructions from Metal1 to TopMetal2
+Liberty      the arcs of section 6.3 on every cmd\_, disp\_, fill\_ and wb\_ pin, and the
+             readback of section 6.3
+netlist      16 whole scan chains holding every scan flop, as many cells in
+             l2p_top_pg.v as in the DEF, and VDD and VSS on every cell
+SPEF         the extraction equal to the flow's own (6_final.spef) net by net, and each
+             file scaled exactly by its corner's factor
+SDC          clocks defined and propagated in each written file
+PHY view     every lane inside its window at both corners
+lane reports the limits of the reports themselves
+============ ==========================================================================

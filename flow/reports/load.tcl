@@ -70,6 +70,11 @@ proc figure {name value limit passed} {
   lappend figures [format "%-34s %-6s %10s %12s  %s" $name $corner $value $limit [expr {$passed ? "pass" : "FAIL"}]]
 }
 
+# Copy of the report, where L2P_REPORT_FILE names a file
+if {[info exists ::env(L2P_REPORT_FILE)]} {
+  source [file join [file dirname [info script]] .. handoff report_file.tcl]
+}
+
 proc begin_report {title} {
   global run_name corner parasitics
   puts "== $title"
