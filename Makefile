@@ -377,6 +377,34 @@ clock-reports-selftest:
 	  grep -H "REPORT FAIL" $(SELFTEST_DIR)/$$log.log || exit 1; \
 	done
 
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every stage to the GDS, the whole sign-off run, and the project's own
+# checks of the final database, one line each. Runs outside CI.
+SIGNOFF_DIR  ?= build/signoff/l2p
+SIGNOFF_JOBS ?= 12
+SIGNOFF_STEPS := final signoff-run scan-sim xcheck clock-report fill-skew wb-skew utilization
+
+.PHONY: signoff-run
+signoff-run: $(BUILD)/final/l2p_top.gds
+	signoff run signoff/l2p.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)
+
+.PHONY: signoff
+signoff:
+	@mkdir -p build/signoff
+	@status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  log=build/signoff/make_$$step.log; \
+	  if $(MAKE) --no-print-directory $$step CHECK_STAGE=final > $$log 2>&1; then \
+	    echo "pass  $$step"; \
+	  else \
+	    echo "FAIL  $$step, see $$log"; status=1; \
+	  fi; \
+	done; \
+	grep -h "SIGNOFF" build/signoff/make_signoff-run.log | tail -n 1; \
+	exit $$status
+
 # Protocol models, outside CI
 .PHONY: model
 model:

@@ -85,3 +85,9 @@ min = 4000
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max = 8
+
+# Outline at RTL freeze: 62% starting utilization, 2:1, long side east to west
+# (core 3,439.68 x 1,719.90 um with a 30.24 um margin: die 3,500.16 x 1,780.38 um)
+[[goal]]
+figure = "die_area_um2"
+max = 6231700
