@@ -147,6 +147,14 @@ set_mode shift
 read_spef -name shift_fast $results/eco_fast.spef
 define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES) -spef shift_fast
 read_sdc $::env(L2P_SHIFT_SDC)
+
+# The tester's strobe of the outputs is timed against a register's clock
+# pin. This timer takes that pin's late arrival for hold and sign-off its
+# early one, about 0.14 ns apart at the fast corner, so hold at the outputs
+# is left to sign-off's port check. Repaired here against the late arrival,
+# it took the functional setup of the write-back window to 0 (run 09).
+report_checks -scenes shift_fast -path_delay min -to [all_outputs] -format end -group_path_count 5
+set_false_path -hold -to [all_outputs]
 set_mode func
 
 set shift_hold [scene_slack shift_fast min]
