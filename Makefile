@@ -187,6 +187,33 @@ xcheck-selftest: $(XCHECK)/files.f
 	! $(call simulate,$<,l2p_xcheck_tb,+skip_reset,$(XCHECK)/selftest.log)
 	grep "XCHECK FAIL" $(XCHECK)/selftest.log
 
+# Write-back read queue bound: the bench runs in the simulator with a check
+# bound into the map cache, which the bench itself may not reach into.
+# +wbq_bound=1 must fail.
+QUEUE_BOUND := $(BUILD)/queue_bound
+BENCH_RUNS  := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+
+$(QUEUE_BOUND)/files.f: design.json tb/l2p_tb_wbq_check.sv
+	mkdir -p $(dir $@)
+	printf '%s\n' $(RTL_FILES) $(BENCH_FILES) tb/l2p_tb_wbq_check.sv $(KIT_MODELS) > $@
+
+.PHONY: queue-bound
+queue-bound: $(QUEUE_BOUND)/files.f
+	status=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(QUEUE_BOUND)/$$(echo $$run | tr -c 'a-z0-9\n' '_').log; \
+	  $(call simulate,$<,l2p_tb,$$(echo $$run | tr , ' '),$$log) || status=1; \
+	  printf '%-24s %s | %s\n' "$$run" "$$(grep -h -o 'BENCH [A-Z]*' $$log | tail -n 1)" \
+	    "$$(grep -h 'write-back read queue:' $$log | tail -n 1)"; \
+	done; \
+	exit $$status
+
+.PHONY: queue-bound-selftest
+queue-bound-selftest: $(QUEUE_BOUND)/files.f
+	! $(call simulate,$<,l2p_tb,+test=wb_reset +wbq_bound=1,$(QUEUE_BOUND)/selftest.log)
+	grep -m 1 "write-back reads queued, bound 1" $(QUEUE_BOUND)/selftest.log
+
 # Database of a layout stage under test: place, cts, groute, droute or final.
 # Clocks are ideal before the tree, and parasitics come from the best source
 # that the stage has.

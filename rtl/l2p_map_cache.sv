@@ -53,7 +53,8 @@ module l2p_map_cache
   output logic [3:0][1:0]            resp_status
 );
 
-  localparam int WB_QUEUE_DEPTH = 8;
+  // The write-back engine keeps at most four reads outstanding
+  localparam int WB_QUEUE_DEPTH = 4;
 
   // ==========================================================================
   // Bank map
@@ -127,8 +128,6 @@ module l2p_map_cache
 
   // Read-modify-write in flight on lane 0
   typedef struct packed {
-    logic [SLOT_BITS-1:0] slot;
-    logic [WORD_BITS-1:0] word;
     logic [BANK_BITS-1:0] bank;
     logic [ROW_BITS-1:0]  row;
     logic [2:0]           hold_id;
@@ -329,32 +328,21 @@ module l2p_map_cache
   logic [SLOT_BITS-1:0]                      wbin_slot;
   logic [WORD_BITS-1:0]                      wbin_word;
   logic [WB_QUEUE_DEPTH-1:0]                 wbq_valid;
-  logic [WB_QUEUE_DEPTH-1:0][SLOT_BITS-1:0]  wbq_slot;
-  logic [WB_QUEUE_DEPTH-1:0][WORD_BITS-1:0]  wbq_word;
   logic [WB_QUEUE_DEPTH-1:0][BANKS-1:0]      wbq_hot;
   logic [WB_QUEUE_DEPTH-1:0][ROW_BITS-1:0]   wbq_row;
   logic [WB_QUEUE_DEPTH-1:0]                 wbq_tail;
   logic [WB_QUEUE_DEPTH-1:0]                 wbq_staged_valid;
-  logic [WB_QUEUE_DEPTH-1:0][SLOT_BITS-1:0]  wbq_staged_slot;
-  logic [WB_QUEUE_DEPTH-1:0][WORD_BITS-1:0]  wbq_staged_word;
   logic [WB_QUEUE_DEPTH-1:0][BANKS-1:0]      wbq_staged_hot;
   logic [WB_QUEUE_DEPTH-1:0][ROW_BITS-1:0]   wbq_staged_row;
   logic [WB_QUEUE_DEPTH-1:0]                 wbq_next_valid;
-  logic [WB_QUEUE_DEPTH-1:0][SLOT_BITS-1:0]  wbq_next_slot;
-  logic [WB_QUEUE_DEPTH-1:0][WORD_BITS-1:0]  wbq_next_word;
   logic [WB_QUEUE_DEPTH-1:0][BANKS-1:0]      wbq_next_hot;
   logic [WB_QUEUE_DEPTH-1:0][ROW_BITS-1:0]   wbq_next_row;
-  logic                                      wb_in_flight;
   logic                                      wb_issue;
   logic [BANKS-1:0]                          wb_hot;
 
-  // A word with a read-modify-write between its read and its write is not
-  // read for write-back until the write has been issued.
-  assign wb_in_flight = (rmw2_valid & (rmw2.slot == wbq_slot[0]) & (rmw2.word == wbq_word[0]))
-                      | (rmw3_valid & (rmw3.slot == wbq_slot[0]) & (rmw3.word == wbq_word[0]))
-                      | (rmw4_valid & (rmw4.slot == wbq_slot[0]) & (rmw4.word == wbq_word[0]));
-
-  assign wb_issue = wbq_valid[0] & ~wb_in_flight & ~|(wbq_hot[0] & (rmw_hot | fill_waiting_hot));
+  // A slot with a read-modify-write in flight is never chosen for eviction,
+  // so a write-back read waits only for its bank.
+  assign wb_issue = wbq_valid[0] & ~|(wbq_hot[0] & (rmw_hot | fill_waiting_hot));
   assign wb_hot   = wb_issue ? wbq_hot[0] : '0;
 
   always_ff @(posedge clk) begin
@@ -379,28 +367,20 @@ module l2p_map_cache
       wbq_tail[entry]         = ~wbq_valid[entry] & ((entry == 0) || wbq_valid[entry - 1]);
       wbq_staged_valid[entry] = wbq_valid[entry] | (wbq_tail[entry] & wbin_valid);
       if (wbq_tail[entry]) begin
-        wbq_staged_slot[entry] = wbin_slot;
-        wbq_staged_word[entry] = wbin_word;
         wbq_staged_hot[entry]  = bank_hot(bank_of(wbin_slot, wbin_word));
         wbq_staged_row[entry]  = row_of(wbin_slot, wbin_word);
       end else begin
-        wbq_staged_slot[entry] = wbq_slot[entry];
-        wbq_staged_word[entry] = wbq_word[entry];
         wbq_staged_hot[entry]  = wbq_hot[entry];
         wbq_staged_row[entry]  = wbq_row[entry];
       end
     end
 
     wbq_next_valid = wbq_staged_valid;
-    wbq_next_slot  = wbq_staged_slot;
-    wbq_next_word  = wbq_staged_word;
     wbq_next_hot   = wbq_staged_hot;
     wbq_next_row   = wbq_staged_row;
     if (wb_issue) begin
       for (int entry = 0; entry < WB_QUEUE_DEPTH - 1; entry++) begin
         wbq_next_valid[entry] = wbq_staged_valid[entry + 1];
-        wbq_next_slot[entry]  = wbq_staged_slot[entry + 1];
-        wbq_next_word[entry]  = wbq_staged_word[entry + 1];
         wbq_next_hot[entry]   = wbq_staged_hot[entry + 1];
         wbq_next_row[entry]   = wbq_staged_row[entry + 1];
       end
@@ -417,8 +397,6 @@ module l2p_map_cache
   end
 
   always_ff @(posedge clk) begin
-    wbq_slot <= wbq_next_slot;
-    wbq_word <= wbq_next_word;
     wbq_hot  <= wbq_next_hot;
     wbq_row  <= wbq_next_row;
   end
@@ -599,8 +577,6 @@ module l2p_map_cache
 
   always_ff @(posedge clk) begin
     if (s1q_pending[0] && s1q[0].op == OP_RMW) begin
-      rmw2.slot          <= s1q[0].slot;
-      rmw2.word          <= s1q[0].word;
       rmw2.bank          <= lane_bank[0];
       rmw2.row           <= lane_row[0];
       rmw2.hold_id       <= s1q_hold_id;

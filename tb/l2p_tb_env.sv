@@ -1941,13 +1941,162 @@ package l2p_tb_env;
     endtask
 
     // ========================================================================
+    // Run: wb_queue
+    // ========================================================================
+    // Segment held in each slot. After a core reset the loads take the free
+    // slots in order, and a miss takes the slot of its victim.
+    bit [23:0] slot_segment [48];
+    int        slot_recent [$];
+
+    function int slot_of(bit [23:0] segment);
+      foreach (slot_segment[s]) begin
+        if (slot_segment[s] == segment)
+          return s;
+      end
+      return -1;
+    endfunction
+
+    function bit frame_seen_since(bit [23:0] segment, int from);
+      for (int i = from; i < frame_segments.size(); i++) begin
+        if (frame_segments[i] == segment)
+          return 1;
+      end
+      return 0;
+    endfunction
+
+    // One eviction of the segment in victim_slot, with update writes on the
+    // banks of its write-back reads, which then queue up behind them. Slots
+    // 0 to 23 take the updates and slots 24 to 47 give the victims. The
+    // updates come in runs of six on one bank, bank by bank in the order of
+    // the reads. With hazard_at set, three opens to the victim go out after
+    // that many updates: right after the miss they pin it, later they meet
+    // its queued reads, miss and wait for its frame.
+    task wb_queue_trial(int victim_slot, bit [23:0] miss, int lead, int hazard_at);
+      bit [23:0] victim;
+      bit [23:0] segment;
+      bit [23:0] stream [$];
+      int        group;
+      int        frames;
+      int        slot;
+      int        word;
+      longint    start;
+      victim = slot_segment[victim_slot];
+      group  = victim_slot % 3;
+      frames = frame_segments.size();
+
+      // Every other slot used, so that the victim is the least recently used
+      for (int first = 0; first < 48; first += 4) begin
+        bit [3:0] mask;
+        mask = 4'b1111;
+        for (int lane = 0; lane < 4; lane++) begin
+          if (first + lane == victim_slot)
+            mask[lane] = 1'b0;
+        end
+        lookup_beat(lba_at(slot_segment[first], 9), lba_at(slot_segment[first + 1], 9),
+                    lba_at(slot_segment[first + 2], 9), lba_at(slot_segment[first + 3], 9), mask, ST_OK);
+      end
+      wait_quiet();
+
+      // Miss, updates on the victim's banks. The beats are queued one ahead
+      // of the port, so that the opens to the victim can aim at the words
+      // being read, which start about ten cycles after the miss and then
+      // advance two words in five cycles.
+      void'(open(lba_at(miss, 8'h20), random_ppa(), ST_OK));
+      start = now;
+      wait_cycles(lead);
+      for (int n = 0; n < 64; n++) begin
+        while (beat_queue.size() > 1)
+          @(core_fall);
+        if (n == hazard_at) begin
+          word = (now - start > 8) ? 2 * int'(now - start - 8) / 5 : 0;
+          for (int k = 0; k < 3; k++)
+            void'(open(lba_at(victim, 2 * (word + k) + k % 2), random_ppa(), ST_OK));
+        end
+        slot    = group + 3 * (n % 8);
+        word    = 4 * ((n / 8 + 3 * lead) % 32) + (n / 6) % 4;
+        segment = slot_segment[slot];
+        stream.push_back(segment);
+        void'(open(lba_at(segment, 2 * word + n % 2), random_ppa(), ST_OK));
+      end
+      wait_quiet();
+
+      // The miss now holds the slot of the first victim. A victim that lost
+      // its slot was fetched again, into the slot of the second.
+      slot_recent.delete();
+      if (frame_seen_since(victim, frames)) begin
+        slot_segment[victim_slot] = miss;
+        slot_recent.push_back(victim_slot);
+        for (int i = frames; i < frame_segments.size(); i++) begin
+          slot = slot_of(frame_segments[i]);
+          if (frame_segments[i] != victim && slot >= 0) begin
+            slot_segment[slot] = victim;
+            slot_recent.push_back(slot);
+          end
+        end
+      end else if (frame_segments.size() > frames) begin
+        slot = slot_of(frame_segments[frames]);
+        if (slot >= 0) begin
+          slot_segment[slot] = miss;
+          slot_recent.push_back(slot);
+        end
+      end
+      if (frame_segments.size() == frames)
+        report_error($sformatf("no write-back frame for the miss of segment %h", miss));
+
+      foreach (stream[i])
+        void'(close(lba_at(stream[i], 0), ST_OK));
+      void'(close(lba_at(miss, 0), ST_OK));
+      if (hazard_at >= 0) begin
+        for (int k = 0; k < 3; k++)
+          void'(close(lba_at(victim, 0), ST_OK));
+      end
+      wait_quiet();
+    endtask
+
+    task test_wb_queue();
+      bit [23:0] base;
+      int        victim_slot;
+      int        hazards [12] = '{0, 1, 2, 3, 6, 10, 14, 18, 22, 26, 30, 34};
+      int        id;
+      base = 24'h003000;
+
+      // A fresh map of 48 dirty segments. The prefetch is off, so that no
+      // candidate takes a slot.
+      pulse_core();
+      wait_quiet();
+      id = config_access(8'h00, 1'b1, 28'h0);
+      load_segments(base, 48, 1);
+      for (int s = 0; s < 48; s++)
+        slot_segment[s] = base + 24'(s);
+
+      // The updates start 0 to 11 cycles after the miss, then the opens to
+      // the victim come at each distance of the list
+      victim_slot = 24;
+      for (int trial = 0; trial < 24; trial++) begin
+        while (victim_slot inside {slot_recent})
+          victim_slot = 24 + (victim_slot - 24 + 7) % 24;
+        if (trial < 12)
+          wb_queue_trial(victim_slot, base + 24'h40 + 24'(trial), trial, -1);
+        else
+          wb_queue_trial(victim_slot, base + 24'h40 + 24'(trial), 0, hazards[trial - 12]);
+        victim_slot = 24 + (victim_slot - 24 + 7) % 24;
+      end
+      id = config_access(8'h00, 1'b1, 28'h3);
+      wait_quiet();
+      check_counters();
+    endtask
+
+    // ========================================================================
     // Run selection
     // ========================================================================
     task run(string test_name);
       case (test_name)
         "workload":    test_workload();
         "conflicts":   test_conflicts();
-        "updates":     test_updates();
+        "updates":     begin
+                         test_updates();
+                         test_wb_queue();
+                       end
         "fills":       test_fills();
         "config":      test_config();
         "prefetch":    test_prefetch();
@@ -1956,6 +2105,7 @@ package l2p_tb_env;
         "wb_reset":    test_wb_reset();
         "all_resets":  test_all_resets();
         "random":      test_random();
+        "wb_queue":    test_wb_queue();
         default:       report_error($sformatf("unknown test %s", test_name));
       endcase
       wait_quiet();
