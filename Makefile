@@ -44,6 +44,15 @@ $(BUILD)/synth/l2p_top.v: $(call stamp,$(BUILD)/synth/files.f $(RTL_FILES) const
 	mv $@.tmp $@
 	tail -n 12 $(BUILD)/synth/synth.log
 
+# Cells of each unit, in a synthesis that keeps the units' borders
+.PHONY: unit-cells
+unit-cells: $(BUILD)/synth/unit_cells.txt
+
+$(BUILD)/synth/unit_cells.txt: $(call stamp,$(BUILD)/synth/files.f $(RTL_FILES) constraints/l2p_func.sdc tools/unit_cells.tcl)
+	$(call unit_cells,$(BUILD)/synth/files.f,constraints/l2p_func.sdc,$@.tmp,$(BUILD)/synth/unit_cells.log)
+	mv $@.tmp $@
+	cat $@
+
 # ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------

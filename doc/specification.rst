@@ -34,31 +34,44 @@ buffer and are written into the banks. Evictions are read from the banks and
 leave through the write-back buffer at the east edge. Lookups flow west to
 east and fills east to west, so no signal needs to cross a strip of SRAMs.
 
-The block contains the units below. The cell counts are estimates, to be
-replaced by the figures of the first synthesis.
+The block contains the units below. Their cells were counted on the RTL of
+run 09, with the write-back read queue sized to its bound, at
+NUM_STREAMS = 32 (make unit-cells), in one synthesis run with the libraries,
+settings and constraints of the flat netlist, in which the border of each
+unit was kept (tools/unit_cells.tcl). A unit's count includes the wrappers
+below it, and each SRAM macro counts as one cell.
 
 =========================== ============================================ ============================================== ==========
 Unit                        Modules                                      Content                                        Cells
 =========================== ============================================ ============================================== ==========
-Command port                l2p_cmd_port                                 port register, two-entry skid buffer           3,000
-Segment tag array           l2p_tag_array                                48 tags, five-way match                        15,000
-In-flight miss table        l2p_request_ctrl, l2p_miss_table,            stage 1, 16 entries, 64-entry replay queue,    10,000
+Command port                l2p_cmd_port                                 port register, two-entry skid buffer           1,913
+Segment tag array           l2p_tag_array                                48 tags, five-way match                        23,674
+In-flight miss table        l2p_request_ctrl, l2p_miss_table,            stage 1, 16 entries, 64-entry replay queue,    34,240
                             l2p_replay_queue, l2p_hold_table, l2p_fifo   hold table, fetch issue
-Sequential-run detector     l2p_stream_detect, l2p_stream_tracker        NUM_STREAMS trackers, candidate register       48,000
-Map cache                   l2p_map_cache, l2p_map_bank,                 bank arbiter, crossbar, 12 banks, SEC-DED,     17,000
+Sequential-run detector     l2p_stream_detect, l2p_stream_tracker        NUM_STREAMS trackers, candidate register       26,146
+Map cache                   l2p_map_cache, l2p_map_bank,                 bank arbiter, crossbar, 12 banks, SEC-DED,     14,242
                             l2p_secded_encode, l2p_secded_decode         update read-modify-write
-Fill and write-back engine  l2p_fill_engine, l2p_wb_engine, l2p_crc32,   capture, CRC-32, two rings, Gray pointers      7,000
+Fill and write-back engine  l2p_fill_engine, l2p_wb_engine, l2p_crc32,   capture, CRC-32, two rings, Gray pointers      4,529
                             l2p_ptr_sync
-Dispatcher port, registers  l2p_disp_port, l2p_config                    output registers, configuration, counters      5,000
-Total                                                                                                                   105,000
+Dispatcher port, registers  l2p_disp_port, l2p_config                    output registers, configuration, counters      1,350
+Top level                   l2p_top, l2p_clock_mux, l2p_reset_sync       clock muxes, reset synchronizers, buffers      222
+                                                                         between the units
+Total                                                                                                                   106,316
 =========================== ============================================ ============================================== ==========
 
-NUM_STREAMS is the sizing parameter. It is planned at 32, at about 1,500
-cells per tracker, and is set within 8 to 40 at the first synthesis so that
-the total stays near 105,000 cells. SRAMs, clock gates, clock muxes, the
-forwarded clock and synchronizers are reached only through the wrappers
-l2p_sram_sp, l2p_sram_tp, l2p_clock_gate, l2p_clock_mux, l2p_clock_out,
-l2p_sync and l2p_reset_sync.
+No logic is optimized across the unit borders, so the total is 835 cells
+(0.8%) above the 105,481 of the flat netlist of the same RTL. The outline
+was derived from the 106,519 cells of the frozen RTL (section 10.1), and
+both counts are within 1.5% of the 105,000 cells planned at
+NUM_STREAMS = 32. The map cache holds 12 of the 14 SRAM macros and the fill
+and write-back engine the other two.
+
+NUM_STREAMS is the sizing parameter and is accepted from 8 to 40. Each
+tracker adds about 800 cells to the detector, measured in the same way at 24
+and 40 trackers, and the block is built at 32, as planned. SRAMs, clock
+gates, clock muxes, the forwarded clock and synchronizers are reached only
+through the wrappers l2p_sram_sp, l2p_sram_tp, l2p_clock_gate,
+l2p_clock_mux, l2p_clock_out, l2p_sync and l2p_reset_sync.
 
 
 2 Clocks and modes
