@@ -899,8 +899,10 @@ Run                     Content
 +test=workload          sustained conflict-free hits (hit_lookups_per_kcycle, hit_latency_cycles),
                         then misses, merges, fills, evictions and write-backs, activity for power
 +test=conflicts         bank conflicts against the stated bound, shared words, priority accesses
-+test=updates           opens and closes, the read-modify-write hazard, the pin limits, bad closes
-+test=fills             CRC errors, unexpected fill beats, frames with gaps, stale frames
++test=updates           opens and closes, the read-modify-write hazard, the pin limits, bad closes,
+                        update writes on the banks of a victim's write-back reads during evictions
++test=fills             CRC errors, unexpected fill beats, frames with gaps, stale frames, then 136
+                        dirty misses without a reset, each with one write-back frame
 +test=config            registers, counters, ECC injection, lane masks, type 3 beats
 +test=prefetch          sequential hits over resident segments with prefetch on, allocation rules
 +test=core_reset        core_rst_n mid-traffic at its minimum length, in beats 0, 1, 100 and 257 of

@@ -2087,6 +2087,62 @@ package l2p_tb_env;
     endtask
 
     // ========================================================================
+    // Run: wb_ring
+    // ========================================================================
+    // Misses on a map of dirty segments, so that each of them sends one
+    // write-back frame, with no reset in between. A ring reservation that
+    // runs a word or two ahead in every frame fills the ring after about
+    // 127 frames, so 136 misses are sent.
+    task test_wb_ring();
+      bit [23:0] base;
+      int        misses;
+      int        frames;
+      int        waited;
+      longint    start;
+      base   = 24'h004000;
+      misses = 136;
+
+      // Empty map, prefetch off, every slot dirty
+      pulse_core();
+      wait_quiet();
+      void'(config_access(8'h00, 1'b1, 28'h0));
+      phy_gap_percent = 0;
+      phy_latency_min = 2;
+      phy_latency_max = 12;
+      load_segments(base, 48, 1);
+
+      // Four misses in flight. A frame takes about 340 core cycles at the
+      // port, so a wait of ten frame times is a stall.
+      frames = wb_frames;
+      start  = now;
+      for (int i = 48; i < 48 + misses; i++) begin
+        waited = 0;
+        while ((beat_queue.size() > 0 || outstanding.num() >= 8) && waited < 3500) begin
+          @(core_fall);
+          waited++;
+        end
+
+        // A core reset drops the waiting requests, so that a stalled ring
+        // ends the run at once instead of at the watchdog
+        if (waited >= 3500) begin
+          report_error($sformatf("write-back stalled after %0d frames and %0d dirty misses without a reset",
+                                 wb_frames - frames, i - 48));
+          pulse_core();
+          wait_quiet();
+          return;
+        end
+
+        void'(open(lba_at(base + 24'(i), i % 256), random_ppa(), ST_OK));
+        void'(close(lba_at(base + 24'(i), i % 256), ST_OK));
+      end
+      wait_quiet();
+
+      if (wb_frames - frames != misses)
+        report_error($sformatf("%0d write-back frames for %0d dirty misses", wb_frames - frames, misses));
+      $display("wb_ring: %0d frames in %0d cycles", wb_frames - frames, now - start);
+    endtask
+
+    // ========================================================================
     // Run selection
     // ========================================================================
     task run(string test_name);
@@ -2097,7 +2153,10 @@ package l2p_tb_env;
                          test_updates();
                          test_wb_queue();
                        end
-        "fills":       test_fills();
+        "fills":       begin
+                         test_fills();
+                         test_wb_ring();
+                       end
         "config":      test_config();
         "prefetch":    test_prefetch();
         "core_reset":  test_core_reset();
@@ -2106,6 +2165,7 @@ package l2p_tb_env;
         "all_resets":  test_all_resets();
         "random":      test_random();
         "wb_queue":    test_wb_queue();
+        "wb_ring":     test_wb_ring();
         default:       report_error($sformatf("unknown test %s", test_name));
       endcase
       wait_quiet();
