@@ -85,10 +85,10 @@ $(eval $(call stage,rows,2_3_floorplan_tapcell,2_3_floorplan_tapcell,$(BUILD)/ma
 $(eval $(call stage,grid,2_4_floorplan_pdn 2_floorplan 2_floorplan.sdc,2_floorplan,$(BUILD)/rows/l2p_top.def,flow/pdn.tcl))
 $(eval $(call stage,scan,3_1_place_gp_skip_io,3_1_place_gp_skip_io,$(BUILD)/grid/l2p_top.def,flow/scan_stitch.tcl))
 $(eval $(call stage,pins,3_2_place_iop,3_2_place_iop,$(BUILD)/scan/l2p_top.def,flow/pins.tcl))
-$(eval $(call stage,global,3_3_place_gp,3_3_place_gp,$(BUILD)/pins/l2p_top.def,flow/test_trees.tcl))
+$(eval $(call stage,global,3_3_place_gp,3_3_place_gp,$(BUILD)/pins/l2p_top.def,flow/test_trees.tcl flow/netlist_edits.tcl))
 $(eval $(call stage,resize,3_4_place_resized,3_4_place_resized,$(BUILD)/global/l2p_top.def,))
 $(eval $(call stage,place,3_5_place_dp 3_place 3_place.sdc,3_place,$(BUILD)/resize/l2p_top.def,flow/place_repair.tcl))
-$(eval $(call stage,cts,4_1_cts 4_cts,4_cts,$(BUILD)/place/l2p_top.def,flow/clock.mk flow/clock_trees.tcl flow/cts_repair.tcl))
+$(eval $(call stage,cts,4_1_cts 4_cts,4_cts,$(BUILD)/place/l2p_top.def,flow/clock.mk flow/clock_trees.tcl flow/cts_repair.tcl flow/netlist_edits.tcl))
 $(eval $(call stage,groute,5_1_grt,5_1_grt,$(BUILD)/cts/l2p_top.def,flow/clock.mk flow/route.mk flow/route_layers.tcl flow/macro_antennas.tcl))
 $(eval $(call stage,droute,5_2_route 5_3_fillcell 5_route 5_route.sdc,5_route,$(BUILD)/groute/l2p_top.def,flow/clock.mk flow/route.mk))
 

@@ -59,15 +59,7 @@ proc place_at {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-# The wrappers' kept cells are freed for the one change of net
-proc reconnect {iterm net} {
-  set inst [$iterm getInst]
-  set kept [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $iterm disconnect
-  $iterm connect $net
-  $inst setDoNotTouch $kept
-}
+source $::env(L2P_ROOT)/flow/netlist_edits.tcl
 
 proc clock_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]

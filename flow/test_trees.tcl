@@ -15,15 +15,7 @@ proc location {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# The wrappers' kept cells are freed for the one change of net
-proc reconnect {iterm net} {
-  set inst [$iterm getInst]
-  set kept [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $iterm disconnect
-  $iterm connect $net
-  $inst setDoNotTouch $kept
-}
+source $::env(L2P_ROOT)/flow/netlist_edits.tcl
 
 # The loads behind a port, past buffers and inverters, which are removed.
 # Loads behind an odd number of inverters are returned apart.
