@@ -5,18 +5,34 @@
 # between the port and its buffer is held, so that no later repair removes
 # the buffer and leaves the port on logic. Clock ports and the test ports,
 # which have trees of their own, are left out.
+#
+# The buffer stands at its pin. Global placement drew 314 of them more than
+# 100 um towards their loads, up to 1.9 mm into the die, where the held net
+# could take no repeater and no antenna repair (run 09).
+set block [ord::get_db_block]
+set core [$block getCoreArea]
 set held 0
-foreach bterm [[ord::get_db_block] getBTerms] {
+foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
       [$bterm getName] in {core_clk fill_clk wb_ref_clk scan_clk scan_en scan_mode}} continue
   set iterms [$net getITerms]
   if {[llength $iterms] != 1} continue
-  if {![string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+  set buffer [[lindex $iterms 0] getInst]
+  set master [$buffer getMaster]
+  if {![string match sg13g2_buf_* [$master getName]]} continue
   $net setDoNotTouch 1
   incr held
+
+  set pin [$bterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [$master getHeight] / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
 }
-utl::info FLW 940 "$held port nets held with their buffers"
+utl::info FLW 940 "$held port nets held with their buffers, which stand at their pins"
+detailed_placement
 
 # Long wires behind small drivers, which repair left alone while their slack
 # held, lost up to 1.7 ns a stage at sign-off's maximum RC once routed
