@@ -28,9 +28,12 @@ step() {
 step function         make signoff-function
 step xcheck           make xcheck
 step xcheck-selftest  make xcheck-selftest
+step queue-bound           make queue-bound
+step queue-bound-selftest  make queue-bound-selftest
 
 # Layout at full size, through detailed routing, fill and the GDS
 step layout           make final
+step eco-selftest     make eco-selftest
 step early            make early
 step floorplan        make check
 step floorplan-bad    bash -c '! make check CHECK_CONFIG=tests/cases/floorplan_bad_settings.mk'
