@@ -1,17 +1,17 @@
 name,figure,value
 l2p,bench_hit_latency_cycles,6
 l2p,bench_hit_lookups_per_kcycle,4000
-l2p,cell_area_um2,2.19239e+06
+l2p,cell_area_um2,2.2913e+06
 l2p,core_area_um2,5.91591e+06
 l2p,die_area_um2,6.23161e+06
-l2p,excepted_endpoints,218
+l2p,excepted_endpoints,214
 l2p,exceptions,16
-l2p,hold_slack_ns,0.097828
+l2p,hold_slack_ns,0.060251
 l2p,max_delays_ns,7.692
 l2p,multicycles,-1
 l2p,period_ns,7.692
-l2p,power_mw,119.626
-l2p,setup_slack_ns,0.063476
-l2p,synth_cells,106505
-l2p,timed_endpoints,56418
-l2p,wire_length_um,1.17046e+07
+l2p,power_mw,124.353
+l2p,setup_slack_ns,0.112229
+l2p,synth_cells,105467
+l2p,timed_endpoints,55492
+l2p,wire_length_um,1.22302e+07
