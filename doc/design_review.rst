@@ -292,3 +292,80 @@ band heights of R5.
        holding the pins of the two strips that face it.
      - Global routing of run 07, and the region utilization report of the
        floorplan check.
+
+
+5 Findings of the review of run 08
+==================================
+
+A reading of the signed-off layout of run 08 found the cases below. Each
+has its run in runs/09_review_of_run_08.rst, with the figures before and
+after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R20
+     - Global routing of run 08 ends 262 tracks over, at most 4 on an
+       edge, in band B1 north of the east end of the middle strips and at
+       the mouths of their channels. Detailed routing clears it, but only
+       by rip-up rounds that the global route should have spared.
+     - minor
+     - Metal4 and Metal5 carry no cell or SRAM signal pin, so their tracks
+       are no longer held back for pin access (130 of the 262 were on
+       Metal5). The fitted layer capacitance of R21 leaves fewer repair
+       buffers in the bands. Feeds moved 40 um out of the channel mouths
+       made it worse (199) and were taken back. 40 tracks over remain, at
+       most 3 on an edge, around the north mouth of the eastern channel.
+     - Global routing of runs 09 and 10, congestion maps in the run
+       record; listed in signoff/pending.
+   * - R21
+     - The routed layout of run 08 misses setup by 0.67 ns (TNS
+       -12.4 ns) where placement estimated -0.47 ns before repair, and the
+       ECO repairs it in one round.
+     - serious
+     - The estimates priced Metal5, where the router puts the long nets, at
+       half its extracted capacitance, and placement took wires at their
+       Steiner length, 1.155 times shorter than routed. The layer values
+       are fitted to the routed extraction, and the placement's value takes
+       the routed length.
+     - Setup of the routed layout before the ECO, and its ten worst paths
+       by class before and after the ECO, in runs 09 and 10.
+   * - R22
+     - The flow repairs hold in the functional mode only. Shift-mode hold
+       rests on the scan_clk balance, 0.100 ns at the fast corner at
+       sign-off.
+     - minor
+     - The ECO stage times the shift mode at the fast corner with its own
+       parasitics, repairs hold there with the functional setup held and
+       fails if a register or SRAM pin still misses. The outputs are left
+       to sign-off's port check, since the two timers take the strobe
+       register's clock from opposite sides of the OCV derate.
+     - make eco-selftest (a shift mode that cannot be repaired stops the
+       stage), the ECO log of runs 09 and 10, sign-off's shift-mode hold.
+   * - R23
+     - The write-back read queue holds eight entries while the write-back
+       engine keeps at most four reads outstanding, and the compare that
+       holds a queued read behind a read-modify-write of its word can
+       never fire, since such a slot is never a victim (surviving mutants
+       25 and 28).
+     - minor
+     - A check of the queue's occupancy held in all twelve bench runs (at
+       most three entries). The queue is four deep, and the compare and
+       the fields that fed only it are removed: 1,038 cells fewer.
+     - make queue-bound and its self-test, the RTL's overflow assertion in
+       every bench run, the updates run's eviction phase, the mutant run.
+   * - R24
+     - The README gave 315,000 cells, the command's tolerance, as the
+       limit, and the design specification still gave the unit cell counts
+       as estimates.
+     - minor
+     - The README states the planned 105,000 cells at NUM_STREAMS = 32 and
+       the ceiling of 210,000 against the measured count, and section 1 of
+       the design specification gives the measured count of each unit.
+     - make unit-cells, sign-off's size check.

@@ -34,15 +34,16 @@ scan_clk    tester                       25 MHz, shift mode only
 
 The insertion delays of the block's clock trees are given below, from the
 clock pin to the earliest and the latest register, as the timing models of
-section 6.3 hold them for an ideal edge at the pin (ns). They include the 5%
-derates of the block's constraints.
+section 6.3 hold them for an ideal edge at the pin (ns), on the routed block
+of run 10, commit 7fd8923. They include the 5% derates of the block's
+constraints.
 
 =========== ============= =============
 Clock       Slow corner   Fast corner
 =========== ============= =============
-core_clk    2.289..2.738  1.033..1.262
-fill_clk    0.359..0.794  0.155..0.346
-wb_ref_clk  0.669..0.760  0.303..0.333
+core_clk    2.315..2.843  1.068..1.272
+fill_clk    0.369..0.960  0.159..0.408
+wb_ref_clk  0.779..0.879  0.336..0.376
 =========== ============= =============
 
 The port budgets of section 6 count from the mean arrival of core_clk at
@@ -152,25 +153,28 @@ obligations.
 The block is 3,500.16 um wide and 1,780.38 um high, with its long side east
 to west. Its 457 signal pins lie on the west and east edges only, on Metal3
 and Metal5, each 0.2 um wide and reaching 0.72 um into the block. The
-groups below are placed as the abstract LEF gives them, with positions
-counted along the edge from the south corner.
+groups below are placed as the abstract LEF of run 10 (commit 7fd8923)
+gives them, with positions counted along the edge from the south corner.
+The pins are placed at every build from the placement of their loads,
+within their group's edge, so another build can move them; the chip must
+take the positions from the LEF of the release it integrates.
 
 ==================== ===== ============== ===== ========== ==========
 Group                Edge  Layers         Pins  From (um)  To (um)
 ==================== ===== ============== ===== ========== ==========
-cmd\_, core_rst_n    west  Metal3, Metal5   169     239.82    1479.66
+cmd\_, core_rst_n    west  Metal3, Metal5   169     202.02    1479.66
 core_clk             west  Metal3             1     886.62     886.62
-scan\_               west  Metal3, Metal5    35    1500.66    1697.22
+scan\_               west  Metal3, Metal5    35    1500.66    1621.62
 fill\_               east  Metal3            35     273.42     301.98
-disp\_               east  Metal3, Metal5   181     500.22     787.50
+disp\_               east  Metal3, Metal5   181     500.22     836.22
 wb\_                 east  Metal3            36    1500.66    1530.06
 ==================== ===== ============== ===== ========== ==========
 
 The fill\_ group holds fill_clk and fill_rst_n amid the data lanes, north of
 the fill buffer. The wb\_ group holds wb_ref_clk, wb_clk_out and wb_rst_n
 amid the data lanes, south of the write-back buffer. The west edge carries
-106 pins on Metal3 and 99 on Metal5, and the east edge 172 on Metal3 and 80
-on Metal5. No pin lies on the north or south edge.
+102 pins on Metal3 and 103 on Metal5, and the east edge 174 on Metal3 and
+78 on Metal5. No pin lies on the north or south edge.
 
 5.2 Supply pins and grid
 ------------------------
@@ -203,14 +207,14 @@ block, so the chip sees VDD and VSS only.
 
 The chip's budget for static IR drop is 3% of the supply on each rail, from
 its supply pads to every cell. The block takes the share below, measured
-from its TopMetal2 pins at the sign-off of run 08, and the chip's grid must
+from its TopMetal2 pins at the sign-off of run 10, and the chip's grid must
 keep its own static drop from the pads to the block's pins within the rest.
 
 ====== ====== ================ ==================
-Rail   Limit  Block, run 08    Left to the chip
+Rail   Limit  Block, run 10    Left to the chip
 ====== ====== ================ ==================
-VDD    3%     0.17%            2.83%
-VSS    3%     0.12%            2.88%
+VDD    3%     0.18%            2.82%
+VSS    3%     0.15%            2.85%
 ====== ====== ================ ==================
 
 
@@ -261,21 +265,21 @@ wires between the PHY and the block are not included, and the chip must add
 them.
 
 The fill pins need the setup and hold below against the rising edge of
-fill_clk, as timed on the routed block of run 08, commit 403b4cc (ns).
+fill_clk, as timed on the routed block of run 10, commit 7fd8923 (ns).
 
 ============  ======  =======  =======  ============  ===========
 Group         Corner  Setup    Hold     Setup margin  Hold margin
 ============  ======  =======  =======  ============  ===========
-fill lane 0   slow    -4.984   -4.832   4.384         4.232
-fill lane 0   fast    -5.004   -4.927   4.404         4.327
-fill lane 1   slow    -4.962   -4.849   4.362         4.249
-fill lane 1   fast    -4.999   -4.934   4.399         4.334
-fill lane 2   slow    -4.946   -4.842   4.346         4.242
-fill lane 2   fast    -4.993   -4.931   4.393         4.332
-fill lane 3   slow    -4.986   -4.825   4.386         4.225
-fill lane 3   fast    -5.004   -4.924   4.404         4.324
-fill_valid    slow    -4.931   -4.904   4.331         4.304
-fill_valid    fast    -4.985   -4.955   4.385         4.355
+fill lane 0   slow    -4.981   -4.819   4.381         4.219
+fill lane 0   fast    -5.008   -4.919   4.408         4.319
+fill lane 1   slow    -4.954   -4.842   4.354         4.242
+fill lane 1   fast    -5.001   -4.926   4.401         4.326
+fill lane 2   slow    -4.950   -4.841   4.350         4.241
+fill lane 2   fast    -4.999   -4.926   4.399         4.326
+fill lane 3   slow    -4.967   -4.810   4.367         4.210
+fill lane 3   fast    -5.004   -4.916   4.404         4.316
+fill_valid    slow    -4.940   -4.895   4.340         4.295
+fill_valid    fast    -4.990   -4.949   4.390         4.349
 ============  ======  =======  =======  ============  ===========
 
 The write-back data change at the pins as below against the rising edge of
@@ -284,16 +288,16 @@ wb_clk_out, on the same block (ns).
 ============  ======  ========  =======  ============  ===========
 Group         Corner  Earliest  Latest   Early margin  Late margin
 ============  ======  ========  =======  ============  ===========
-wb lane 0     slow    -0.206    0.014    0.294         0.486
-wb lane 0     fast    -0.093    0.004    0.407         0.496
-wb lane 1     slow    -0.272    0.005    0.228         0.495
-wb lane 1     fast    -0.123    0.000    0.377         0.500
-wb lane 2     slow    -0.260    -0.097   0.240         0.597
-wb lane 2     fast    -0.119    -0.052   0.381         0.552
-wb lane 3     slow    -0.266    -0.018   0.234         0.518
-wb lane 3     fast    -0.121    -0.010   0.379         0.510
-wb_valid      slow    -0.297    -0.150   0.203         0.650
-wb_valid      fast    -0.134    -0.073   0.366         0.573
+wb lane 0     slow    -0.240    0.066    0.260         0.434
+wb lane 0     fast    -0.113    0.031    0.387         0.469
+wb lane 1     slow    -0.271    -0.003   0.229         0.503
+wb lane 1     fast    -0.127    -0.008   0.373         0.508
+wb lane 2     slow    -0.277    -0.009   0.223         0.509
+wb lane 2     fast    -0.128    -0.007   0.372         0.507
+wb lane 3     slow    -0.280    0.006    0.220         0.494
+wb lane 3     fast    -0.126    -0.004   0.374         0.504
+wb_valid      slow    -0.294    -0.144   0.206         0.644
+wb_valid      fast    -0.133    -0.071   0.367         0.571
 ============  ======  ========  =======  ============  ===========
 
 A negative setup lets the data arrive after the edge, and a negative hold
@@ -344,7 +348,7 @@ make handoff writes the views below into build/l2p/handoff/ from the final
 database after the ECO (6_final.odb and the files beside it). They are
 generated and are not kept in the repository. Each view has a target of its
 own, named in the table, and the tables name the database through the make
-variable HANDOFF_RUN (run 08, commit 403b4cc for the figures above).
+variable HANDOFF_RUN (run 10, commit 7fd8923, for the figures above).
 
 ========================= =============== ==================================================
 File                      Target          Content

@@ -10,7 +10,7 @@ HANDOFF_WORK := $(HANDOFF)/work
 FINAL        := $(RESULTS)/6_final
 
 # The signed-off database, named in the tables
-HANDOFF_RUN ?= run 08, commit 403b4cc
+HANDOFF_RUN ?= $(CHECK_RUN)
 
 # Sign-off times the extracted capacitance by 1.12 with the slow libraries
 # and by 0.88 with the fast ones

@@ -7,7 +7,8 @@ Runs
 
 The RTL is frozen at commit 7b0fd6c, whose synthesis gives the outline of
 the design specification, section 10.1. Later RTL changes need a reason
-from a report, a review row or a failing test.
+from a report, a review row or a failing test. Since c210195 the
+write-back read queue is four entries deep (design review, R23).
 
 Each run is listed with the stage it reached and its figures at the slow
 corner in the functional mode. Slack is core_clk's unless stated; hold,
@@ -41,6 +42,10 @@ r07c  (8)      GDS, sign-off      -0.541 (7)  -2.945      -0.034  236       0   
 r07e  (8)      GDS, sign-off      -0.277 (7)  -3.646      -0.030  201       0       2,156,353
 r07f  2f52558  GDS, sign-off      +0.073 (7)  0.00        -0.015  253       0       2,214,308
 08    3f899f7  GDS, SIGNOFF PASS  +0.063 (7)  0.00        +0.098  262       0       2,192,390
+tA    (9)      GDS                -0.08 (10)  -0.18       +0.10   103       0
+09    c210195  GDS, sign-off      +0.096 (7)  0.00        +0.060  40        0       2,257,346
+tB    (11)     global route                                       199
+10    7fd8923  GDS, SIGNOFF PASS  +0.112 (7)  0.00        +0.060  150       0       2,291,299
 ====  =======  =================  ==========  ==========  ======  ========  ======  ===============
 
 (1) All of it in the write-back output window against wb_clk_out, which
@@ -66,5 +71,13 @@ and the detailed router's violations after antenna repair.
 (8) Trial builds of run 08, on the commits and changes listed in
 runs/08_signoff_parasitics_and_eco.rst.
 
+(9) On the RTL of 403b4cc with the estimates, routing and ECO changes of
+runs/09_review_of_run_08.rst, not committed in that form.
+
+(10) The flow's own slack after four ECO rounds; not judged by sign-off.
+
+(11) As run 09 with the core_clk feeds 40 um out of the channel mouths,
+stopped after global routing.
+
 runs/signoff.csv is written by the sign-off command's --record run of run
-08 and holds the figures that later runs are compared with.
+10 and holds the figures that later runs are compared with.
