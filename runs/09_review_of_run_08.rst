@@ -63,8 +63,7 @@ Run                 Most entries   Cycles, entry 2     Cycles, entry 3
 workload            1              0                   0
 updates (4)         3              34                  0
 wb_reset            3              1                   0
-core_reset,         1              0                   0
-random 1 and 2
+core_reset, random  1              0                   0
 the other six       0              0                   0
 ==================  =============  ==================  ==================
 
@@ -160,18 +159,17 @@ After the ECO of run 08, and in runs 09 and 10 before and after theirs,
 none of those classes is among the ten. What is left are the SRAM read
 paths, 250 to 530 um on Metal5 with one or two added cells:
 
-=====  =================  ================================================  ==========
-Run    Slack (ns)         Class                                             Paths
-=====  =================  ================================================  ==========
-08     +0.107 to +0.150   fill ring read data to the fill beat registers    8
-after  +0.139             cmd_port skid_used, map_cache s1q fields          1
-       +0.144             bank 2 read data to its rdata register            1
-10     +0.099 to +0.103   fill ring read data to the fill beat registers    2
-before +0.134             write-back data to wb_data[1]                     1
-       +0.167 to +0.177   bank 6 and bank 11 read data to rdata             7
-10     +0.101 to +0.177   the same ten paths                                10
-after
-=====  =================  ================================================  ==========
+==========  =================  ================================================  =====
+Run         Slack (ns)         Class                                             Paths
+==========  =================  ================================================  =====
+08, after   +0.107 to +0.150   fill ring read data to the fill beat registers    8
+\           +0.139             cmd_port skid_used, map_cache s1q fields          1
+\           +0.144             bank 2 read data to its rdata register            1
+10, before  +0.099 to +0.103   fill ring read data to the fill beat registers    2
+\           +0.134             write-back data to wb_data[1]                     1
+\           +0.167 to +0.177   bank 6 and bank 11 read data to rdata             7
+10, after   +0.101 to +0.177   the same ten paths                                10
+==========  =================  ================================================  =====
 
 The routed layout now meets setup before the ECO, so the ECO repairs a
 remainder of hold only. Sign-off's setup of run 09 was +0.096 ns, above
