@@ -10,58 +10,94 @@ source-synchronous port. It is one flat block, l2p_top, in IHP SG13G2 at
 
 ![Routed l2p: strips S1 and S4 on the core edges, S2 and S3 back to back in the middle, the fill and write-back rings at the east corners](doc/images/l2p_routed.png)
 
-**Status: SIGNOFF PASS (run 08).** The RTL is frozen at commit 7b0fd6c: it passes
-its testbench, coverage and mutant checks under the sign-off command, and
-the outline is derived from its measured cell area (design specification,
-section 10.1). The layout is routed at full size with scan and its designed
-clock trees, repaired by a scripted ECO at sign-off's parasitics, and
-streamed to GDS. A whole `signoff run` on the layout that `make final`
-builds from commit 3f899f7 ended SIGNOFF PASS, with 29 checks passed and
-frozen, rebuilt, levels, faults and record not applicable
-(`runs/08_signoff_excerpt.txt`); a second whole run on the same layout,
-without `--record`, passed 30 checks, the record check among them.
-`signoff/pending` is empty. Sign-off's
-notes on that run: the kit's extra DRC rules were not run (the
-configuration turns them off, since they take the deck past an hour at this
-size), density was not checked, and the SRAMs are black boxes for DRC and
-LVS. Global routing still ends about 260 over, which detailed routing
-resolves, and the flow repairs hold in the functional mode only: shift-mode
-hold rests on the scan_clk balance and the delay cells in front of the
-chains and the synchronizers (runs/08).
+**Status: SIGNOFF PASS, release 1.0 (commit 4778a0a).** `make signoff`
+from a clean clone of 4778a0a rebuilt every stage to the GDS, passed the
+whole sign-off run (30 checks, the record among them) and every own
+script, and `signoff run --release` on that database ended SIGNOFF PASS
+(runs/10_make_signoff_and_release.rst). `signoff/pending` is empty.
 
-RTL freeze: later RTL changes need a reason from a report, a review row or
-a failing test.
+The RTL was frozen at commit 7b0fd6c, and the outline is derived from its
+measured cell area (design specification, section 10.1). One change
+followed, with its reason from the review of run 08 (design review, R23):
+since c210195 the write-back read queue is four entries deep, the bound
+that the write-back engine keeps. The layout is routed at full size with
+scan and its designed clock trees, repaired by a scripted ECO at
+sign-off's parasitics, and streamed to GDS. Later RTL changes need a reason
+from a report, a review row or a failing test.
+
+Sign-off's notes on these runs: the kit's extra DRC rules are not run (the
+configuration turns them off, since they take the deck past an hour at this
+size), density is not checked, and the SRAMs are black boxes for DRC and
+LVS.
 
 ## Targets and results
 
 Each figure names the run that made it (`runs/table.rst`) and its commit.
+Run 10 is the layout that `make final` builds from commit 7fd8923. The
+release build of 4778a0a has the same databases (same SHA-256 after global
+routing, detailed routing, the ECO and the final step), so run 10's figures
+are the release's.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Hit throughput (conflict-free hits) | >= 4,000 lookups / 1,000 cycles | 4,000 | bench workload, 6beaa30 | met |
-| Hit latency, west to east port register | <= 8 cycles | 6 | bench workload, 6beaa30 | met |
-| Bench runs, time | 12 runs, < 40 s | 12 runs, 31.5 s | bench, b2c8227 | met |
-| Coverage of lines and branches | >= 90% | 99.7% / 99.6% | coverage, b2c8227 | met |
-| Mutants caught, all modules | >= 26 of 30 | 27 of 30 (control draw 17 of 20) | mutants, b2c8227 | met |
-| Cells (planned 105,000, ceiling 210,000) | <= 315,000 synthesized | 106,519 | run 02c, 0db7e36 | met |
-| Starting utilization | 62% | 62.0% at synthesis, 72.6% after routing | runs 01, 08 | met |
-| core_clk skew / insertion delay | 0.6 / 3.0 ns | 0.431 / 2.678 ns (own report, slow, routed) | run 08, 3f899f7 | met |
-| fill_clk insertion delay | 2.7 ns | 0.809 ns (own report, slow, routed) | run 08, 3f899f7 | met |
-| Fill lane skew, within / across lanes | 0.5 / 0.8 ns | 0.367 / 0.063 ns slow, 0.158 / 0.028 ns fast | run 08, 3f899f7 | met |
-| Write-back data-to-clock skew per lane | within +-0.5 ns | -0.238 to -0.076 ns slow, -0.108 to -0.032 ns fast | run 08, 3f899f7 | met |
-| Global routing overflow | 0 | 262 gcell edges over, 4 tracks at most (detailed routing resolves them) | run 08, 3f899f7 | open at global route |
-| Detailed routing violations | 0 | 0 | run 08, 3f899f7 | met |
-| Setup and hold in func and shift, both corners, extracted | >= 0 ns | setup +0.063 (slow), hold +0.098 (fast), shift hold +0.100 (fast) | sign-off, run 08, 3f899f7 | met |
-| Static IR drop per rail | <= 3% | 0.17% VDD, 0.12% VSS | sign-off, run 08, 3f899f7 | met |
-| DRC, LVS, antennas | clean | 0 DRC markers, 0 LVS faults, 0 antenna nets | sign-off, run 08, 3f899f7 | met |
+| Hit throughput (conflict-free hits) | >= 4,000 lookups / 1,000 cycles | 4,000 | sign-off bench, run 10, 7fd8923 | met |
+| Hit latency, west to east port register | <= 8 cycles | 6 | sign-off bench, run 10, 7fd8923 | met |
+| Bench runs, time | 12 runs, < 40 s | 12 runs, 16.5 s | sign-off bench, run 10, 7fd8923 | met |
+| Coverage of lines and branches | >= 90% | 99.7% / 99.6% | sign-off coverage, run 10, 7fd8923 | met |
+| Mutants caught, all modules | >= 26 of 30 | 29 of 30 (control draw 17 of 20) | sign-off mutants, run 10, 7fd8923 | met |
+| Synthesized cells | about 105,000 planned at NUM_STREAMS = 32 (8 to 40 accepted), ceiling 210,000 | 105,467 | sign-off size, run 10, 7fd8923 | met |
+| Die area (outline of the RTL freeze) | <= 6,231,700 um2 | 6,231,615 um2 (3,500.16 x 1,780.38 um) | sign-off goals, run 10, 7fd8923 | met |
+| Starting utilization | 62% | 62.0% at synthesis (run 01), 74.3% after routing | runs 01, 10 | met |
+| core_clk skew / insertion delay | 0.6 / 3.0 ns | 0.511 / 2.864 ns (own report, slow, extraction x1.12) | run 10, 7fd8923 | met |
+| fill_clk insertion delay | 2.7 ns | 0.986 ns (own report, slow) | run 10, 7fd8923 | met |
+| Fill lane skew, within / across lanes | 0.5 / 0.8 ns | 0.384 / 0.067 ns slow, 0.164 / 0.028 ns fast (hand-off lane reports) | run 10, 7fd8923 | met |
+| Write-back data-to-clock skew per lane | within +-0.5 ns | -0.234 to -0.040 ns slow, -0.108 to -0.016 ns fast (hand-off lane reports) | run 10, 7fd8923 | met |
+| Fill pins against fill_clk (PHY view) | data within +-0.6 ns of the edge | 4.21 ns of hold and 4.34 ns of setup margin at least (both corners) | hand-off, run 10, 7fd8923 | met |
+| Write-back pins against wb_clk_out (PHY view) | within +-0.5 ns | 0.206 ns early and 0.434 ns late margin at least (both corners) | hand-off, run 10, 7fd8923 | met |
+| Setup and hold in func and shift, both corners, extracted | >= 0 ns | setup +0.112 (slow), hold +0.074 (func, fast), shift hold +0.103 (registers) and +0.060 (wb_valid), fast | sign-off, run 10, 7fd8923 | met |
+| Routed setup before the ECO | - | +0.10 ns (run 08: -0.67 ns) | flow, run 10, 7fd8923 | - |
+| Global routing overflow | 0 (review of run 08, R20) | 150 tracks over, 3 at most on an edge (40 in run 09); detailed routing ends with 0 violations | run 10, 7fd8923 | open |
+| Detailed routing violations | 0 | 0 | run 10, 7fd8923 | met |
+| Static IR drop per rail | <= 3% | 0.18% VDD, 0.15% VSS | sign-off, run 10, 7fd8923 | met |
+| DRC, LVS, antennas | clean | 0 DRC markers, 0 LVS faults, 0 antenna nets | sign-off, run 10, 7fd8923 | met |
 
-The clock figures come from the project's own reports on the routed
-database with the flow's extracted parasitics, not from sign-off. The
-throughput and latency figures rest on the kit's behavioural SRAM model.
-Three mutants survive because no stimulus can reach them: the eviction
-phase of miss entry 0 (the wrong index ORs to the same value), a staged
-word bit of the write-back queue (its compare cannot fire) and a row bit of
-write-back queue entry 4 (at most four reads are outstanding).
+The clock and lane figures come from the project's own reports on the
+routed database, with its extraction scaled to sign-off's corner, not from
+sign-off. The PHY view and the lane reports are hand-off files (`make
+handoff`); excerpts are in `runs/10_handoff_excerpt.txt`. The throughput
+and latency figures rest on the kit's behavioural SRAM model. One mutant of
+the full draw survives because no stimulus can reach it: the eviction phase
+of miss entry 0, whose wrong index ORs to the same value. In the control
+draw three survive: the replay of a read-modify-write held at 0, the tail
+flag of write-back queue entry 3, which no run fills, and a bank's access
+enable held at 1 (runs/09).
+
+Open and weak, with their reasons in `doc/design_review.rst` and runs/09:
+
+- Global routing ends 40 to 150 tracks over, at the north mouth of the
+  eastern channel of the middle strips and at the east end of bank 6, and
+  the figure moves with the placement. Three attempts at its causes are
+  recorded; detailed routing clears it.
+- The ECO stage checks and repairs shift-mode hold at the registers and
+  SRAM pins only. At the outputs the layout's timer reads the tester's
+  strobe register about 0.14 ns later than sign-off does, so the outputs
+  are left to sign-off's port check (+0.060 ns at wb_valid in run 10).
+- The four-entry write-back queue never holds more than three reads in the
+  bench, and its fourth entry is kept because four is the bound that the
+  write-back engine's limit proves.
+- The compare removed by R23 was shown never to fire in the bench runs;
+  the rule that keeps a slot with a read-modify-write in flight from being
+  evicted is not proved.
+
+## Release 1.0
+
+Release 1.0 is commit 4778a0a. Its clean `make signoff` printed a pass
+for each of final, signoff-run, scan-sim, xcheck, clock-report, fill-skew,
+wb-skew and utilization, with SIGNOFF PASS and 30 checks passed, in 34 min
+49 s; `signoff run --release` on the same database ended SIGNOFF PASS with
+30 checks passed. The hand-off views are built by `make handoff` from that
+database and are not kept in the repository (integration notes, section
+7). Later commits add records and documents only.
 
 ## Using it
 
@@ -73,11 +109,18 @@ step each one runs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off function checks (lock, design, bench, mutants, coverage), the four-state check, the flow at full size to GDS, the early sign-off run, the floorplan check, sign-off's layout and timing checks on the routed layout, and the scan shift simulation, the equivalence proof and the clock, lane and utilization reports of the routed database, each with its self-test |
+| `make ci` | the test command: sign-off function checks (lock, design, bench, mutants, coverage), the four-state check, the write-back queue bound, the flow at full size to GDS, the ECO stage's self-test, the early sign-off run, the floorplan check, sign-off's layout and timing checks on the routed layout, and the scan shift simulation, the equivalence proof and the clock, lane and utilization reports of the routed database, each with its self-test |
+| `make signoff` | every stage from synthesis to the GDS, the whole `signoff run`, then the scan shift simulation, the four-state check, the clock tree report, the lane reports at both corners and utilization on that database, one line each; runs outside CI |
+| `make handoff` | the hand-off views from the final database: merged GDS, abstract LEF, Liberty at both corners with their readback, netlists, SPEF at maximum and minimum RC, SDC of both modes, the flash PHY view and the lane reports (integration notes, section 7); `make handoff-selftest` damages each input once |
 | `make place` | synthesis and the layout stages up to detailed placement, a DEF under `build/l2p/STAGE/` for each |
 | `make cts`, `make groute`, `make droute`, `make eco`, `make final` | the clock trees, global and detailed routing, the timing ECO of the routed layout at sign-off's parasitics, and the final reports with the GDS |
 | `make signoff-layout` | sign-off's constrained, sdc, exceptions, macros, grid, routing and slack checks on the routed layout |
 | `make clock-reports CHECK_STAGE=final` | the project's clock tree, fill lane, write-back lane and utilization reports |
+| `make setup-paths CHECK_STAGE=STAGE` | the ten worst setup paths by unit, wire length, span, layer and repair cells |
+| `make layer-capacitance CHECK_STAGE=droute` | the fit of the extracted capacitance to each routed layer, which the estimates use |
+| `make unit-cells` | the cell count of each unit, in a synthesis that keeps the units' borders |
+| `make queue-bound` | the bench runs in the simulator with the write-back queue's occupancy check bound in |
+| `make eco-selftest` | the ECO stage on shift-mode hold that no repair can mend, which must stop it |
 | `make early` | `signoff run --early` on the placed DEF |
 | `make check` | the floorplan and scan targets of the placed design and the flow's settings |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
@@ -85,16 +128,17 @@ step each one runs.
 | `make model` | the protocol models (outside CI; needs the rumur package) |
 
 `build/` is created by the build. CI runs `.ci/run`, which calls `make ci`.
-On a clean clone of commit d509045 with an empty HOME, `make ci` passed 14
-steps and failed none in 26 min 16 s on 8 layout threads, and its layout
-databases after global routing, detailed routing and the ECO had the same
-hashes as those of run 08.
+On a clean clone of commit 98f8ff3 with an empty HOME, `.ci/run` passed 17
+steps and failed none in 34 min 10 s on 8 layout threads, over the 30
+minutes that CI aims at; its layout databases after global routing,
+detailed routing, the ECO and the final step had the same SHA-256 as run
+10's. `make handoff` is not part of CI; it ran on the release build.
 
 ## Documents
 
 - `doc/specification.rst`: the design, with floorplan, clocking, pipeline, bank map, rings, ordering rules and resets
 - `doc/interface.rst`: ports, fields, responses, registers and frames, enough to verify from
-- `doc/integration.rst`: obligations of the neighbouring blocks, clocks, resets and budgets
+- `doc/integration.rst`: pins, clocks, resets, budgets, supplies, the flash PHY view and the hand-off views
 - `doc/design_review.rst`: the review table and the run that covers each case
 - `doc/protocol_model.rst`: the protocol models, their findings and what they leave out
 - `runs/`: the table of runs and a record of each run that decided something
