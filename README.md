@@ -97,7 +97,9 @@ wb-skew and utilization, with SIGNOFF PASS and 30 checks passed, in 34 min
 49 s; `signoff run --release` on the same database ended SIGNOFF PASS with
 30 checks passed. The hand-off views are built by `make handoff` from that
 database and are not kept in the repository (integration notes, section
-7). Later commits add records and documents only.
+7). The commits after it add records and documents, and change only the
+default label of the hand-off tables (flow/handoff.mk); it is tagged
+l2p-1.0.
 
 ## Using it
 
