@@ -323,7 +323,9 @@ after.
        made it worse (199) and were taken back. 40 tracks over remain, at
        most 3 on an edge, around the north mouth of the eastern channel.
      - Global routing of runs 09 and 10, congestion maps in the run
-       record; listed in signoff/pending.
+       record. Open, listed in the README's targets table and its list of
+       open items. It is not in signoff/pending, because no locked limit or
+       sign-off check judges global routing overflow.
    * - R21
      - The routed layout of run 08 misses setup by 0.67 ns (TNS
        -12.4 ns) where placement estimated -0.47 ns before repair, and the
