@@ -165,10 +165,14 @@ KIT_MODELS := \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-# Function checks of sign-off on the sources
+# Function checks of sign-off on the sources. CI runs them beside the
+# layout, so they take part of the cores.
+FUNCTION_JOBS ?= 6
+
 .PHONY: signoff-function
 signoff-function:
-	signoff run signoff/l2p.toml --only lock,design,bench,mutants,coverage --out build/signoff-function
+	signoff run signoff/l2p.toml --only lock,design,bench,mutants,coverage -j $(FUNCTION_JOBS) \
+	  --out build/signoff-function
 
 # Sign-off's checks of the routed layout: unconstrained endpoints and
 # constraints that match nothing, macros, supplies, routing and its rules,
@@ -176,7 +180,7 @@ signoff-function:
 .PHONY: signoff-layout
 signoff-layout: $(BUILD)/final/l2p_top.gds
 	signoff run signoff/l2p.toml --only constrained,sdc,exceptions,macros,grid,routing,slack \
-	  --out build/signoff-layout
+	  -j $(FUNCTION_JOBS) --out build/signoff-layout
 
 # Four-state check: no control output unknown after reset
 XCHECK := $(BUILD)/xcheck
