@@ -89,7 +89,8 @@
       "+test=wb_reset",
       "+test=all_resets",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=saturate"
     ]
   },
   "spec": "doc/specification.rst",

@@ -302,6 +302,85 @@ package l2p_ref_model;
     count_aborts        = 0;
   endfunction
 
+  // rc16 counters stop at 0xFFFF
+  function automatic bit [27:0] rc16(int count);
+    return (count > 32'hFFFF) ? 28'hFFFF : 28'(count);
+  endfunction
+
+  function automatic bit [27:0] counter_value(bit [7:0] addr);
+    case (addr)
+      8'h03:   return rc16(count_crc);
+      8'h04:   return rc16(count_protocol);
+      8'h05:   return rc16(count_corrected);
+      8'h06:   return rc16(count_uncorrectable);
+      8'h07:   return rc16(count_refused);
+      default: return rc16(count_aborts);
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Counter events in port order
+  // ==========================================================================
+  // An event belongs to the request that caused it and is kept with the
+  // cycle that request was accepted in. A clear takes the events of the
+  // requests accepted before it, also those that are answered after it.
+  typedef struct {
+    bit [7:0] addr;
+    longint   accepted;
+    int       events;
+  } count_event_t;
+
+  count_event_t count_log [$];
+  longint       cleared_at [6];
+
+  function automatic void count_event(bit [7:0] addr, longint accepted, int events);
+    count_event_t entry;
+    if (accepted <= cleared_at[int'(addr) - 3])
+      return;
+    entry.addr     = addr;
+    entry.accepted = accepted;
+    entry.events   = events;
+    count_log.push_back(entry);
+    case (addr)
+      8'h03:   count_crc           += events;
+      8'h04:   count_protocol      += events;
+      8'h05:   count_corrected     += events;
+      8'h06:   count_uncorrectable += events;
+      8'h07:   count_refused       += events;
+      default: count_aborts        += events;
+    endcase
+  endfunction
+
+  function automatic void clear_count(bit [7:0] addr, longint accepted);
+    count_event_t kept [$];
+    cleared_at[int'(addr) - 3] = accepted;
+    foreach (count_log[i]) begin
+      if (count_log[i].addr != addr)
+        kept.push_back(count_log[i]);
+    end
+    count_log = kept;
+    case (addr)
+      8'h03:   count_crc           = 0;
+      8'h04:   count_protocol      = 0;
+      8'h05:   count_corrected     = 0;
+      8'h06:   count_uncorrectable = 0;
+      8'h07:   count_refused       = 0;
+      default: count_aborts        = 0;
+    endcase
+  endfunction
+
+  // Value of a counter read accepted in cycle accepted, counting only the
+  // events of requests accepted since the clear
+  function automatic bit [27:0] count_before(bit [7:0] addr, longint accepted);
+    int total;
+    total = 0;
+    foreach (count_log[i]) begin
+      if (count_log[i].addr == addr && count_log[i].accepted < accepted)
+        total += count_log[i].events;
+    end
+    return rc16(total);
+  endfunction
+
   // ==========================================================================
   // Write-back frame state
   // ==========================================================================
@@ -493,9 +572,9 @@ package l2p_ref_model;
       lba = {segment, k[7:0]};
       if (k % 2 == 0) begin
         if (poisoned.exists(lba) || poisoned.exists(lba + 1))
-          count_uncorrectable++;
+          count_event(8'h06, now, 1);
         if (single_flip.exists(lba)) begin
-          count_corrected++;
+          count_event(8'h05, now, 1);
           single_flip.delete(lba);
         end
       end
@@ -545,6 +624,8 @@ package l2p_ref_model;
     eviction_possible = 0;
     reg_control = 28'h3;
     reg_inject  = 28'h0;
+    for (int addr = 3; addr <= 8; addr++)
+      clear_count(8'(addr), now);
     clear_counts();
   endfunction
 
@@ -694,7 +775,7 @@ package l2p_ref_model;
       report_error($sformatf("open id %0d lba %h answered %0d, expected %0d (pin %0d, pinned slots %0d)",
                       request.id, request.lba, status, expected, count, pinned_slots));
     if (status == ST_REJECT) begin
-      count_refused++;
+      count_event(8'h07, request.accepted, 1);
       resolve_update(request.lba, request.id, UPD_FAILED);
       return;
     end
@@ -713,12 +794,12 @@ package l2p_ref_model;
       even  = word_of(request.lba);
       other = request.lba ^ 32'h1;
       if (single_flip.exists(even)) begin
-        count_corrected++;
+        count_event(8'h05, request.accepted, 1);
         single_flip.delete(even);
       end
       if (poisoned.exists(even)) begin
         update_t settled;
-        count_uncorrectable++;
+        count_event(8'h06, request.accepted, 1);
         settled.seq   = request.seq;
         settled.ppa   = current_value(other) ^ raw_flip[other];
         settled.state = UPD_OK;
@@ -768,7 +849,7 @@ package l2p_ref_model;
       report_error($sformatf("close id %0d lba %h answered %0d with pin count %0d",
                              request.id, request.lba, status, count));
     if (status == ST_REJECT) begin
-      count_protocol++;
+      count_event(8'h04, request.accepted, 1);
       return;
     end
     if (value != 0 && !lenient)
@@ -786,9 +867,9 @@ package l2p_ref_model;
     if (lenient)
       return;
     if (status == ST_OK && single_flip.exists(word_of(request.lba)))
-      count_corrected++;
+      count_event(8'h05, request.accepted, 1);
     if (status == ST_REJECT && poison)
-      count_uncorrectable++;
+      count_event(8'h06, request.accepted, 1);
     case (status)
       ST_OK: begin
         if (poison)

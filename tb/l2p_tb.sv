@@ -299,7 +299,9 @@ module l2p_tb;
     next_seq++;
     accepted_beats++;
     if (beat.kind == 2'd3)
-      count_protocol++;
+      count_event(8'h04, now + 1, 1);
+    if (beat.kind == 2'd2 && beat.data[8] && beat.data[7:0] inside {[8'h03:8'h08]})
+      clear_count(beat.data[7:0], now + 1);
     for (int lane = 0; lane < 4; lane++) begin
       if (beat.has_request[lane]) begin
         beat.request[lane].seq      = seq;

@@ -431,14 +431,14 @@ package l2p_tb_env;
     // Every counter against the model, then all cleared
     task check_counters(bit protocol = 1, bit crc = 1, bit aborts = 1);
       if (protocol)
-        check_config(8'h04, 28'(count_protocol), "PROTOCOL_ERRORS");
+        check_config(8'h04, counter_value(8'h04), "PROTOCOL_ERRORS");
       if (crc)
-        check_config(8'h03, 28'(count_crc), "CRC_ERRORS");
-      check_config(8'h05, 28'(count_corrected), "ECC_CORRECTED");
-      check_config(8'h06, 28'(count_uncorrectable), "ECC_UNCORRECTABLE");
-      check_config(8'h07, 28'(count_refused), "REFUSED_OPENS");
+        check_config(8'h03, counter_value(8'h03), "CRC_ERRORS");
+      check_config(8'h05, counter_value(8'h05), "ECC_CORRECTED");
+      check_config(8'h06, counter_value(8'h06), "ECC_UNCORRECTABLE");
+      check_config(8'h07, counter_value(8'h07), "REFUSED_OPENS");
       if (aborts)
-        check_config(8'h08, 28'(count_aborts), "FILL_ABORTS");
+        check_config(8'h08, counter_value(8'h08), "FILL_ABORTS");
       for (int addr = 3; addr <= 8; addr++)
         clear_counter(8'(addr));
       clear_counts();
@@ -2143,6 +2143,216 @@ package l2p_tb_env;
     endtask
 
     // ========================================================================
+    // Run: saturate
+    // ========================================================================
+    // The rc16 counters driven to 0xFFFF and their events:
+    //   PROTOCOL_ERRORS    type 3 beats, and bad closes beyond the top
+    //   ECC_CORRECTED      lookups of a word with an injected single flip
+    //   ECC_UNCORRECTABLE  lookups of a word with an injected double flip
+    //   REFUSED_OPENS      opens to a segment pinned 15 times
+    //
+    // Counters that this run does not saturate:
+    //   CRC_ERRORS         needs 65,535 failed fill frames of 257 beats, about
+    //                      17 million fill_clk cycles.
+    //   FILL_ABORTS        counts at most 16 fills at each fill_rst_n pulse,
+    //                      so it needs 4,096 pulses, each behind 16 new
+    //                      fetches. At some 50 core cycles a pulse that is
+    //                      about 200,000 cycles, more than the rest of the run.
+    //                      Its events come through the reset synchronizer, so
+    //                      a clear cannot be placed in the cycle of one.
+    //
+    // Fill beats with no fetch outstanding also count in PROTOCOL_ERRORS. They
+    // arrive on fill_clk, so they are left to the fills run.
+    typedef enum {RESERVED_TYPE, BAD_CLOSE, CORRECTED_READ, UNCORRECTABLE_READ, REFUSED_OPEN} count_source_t;
+
+    // A counter sees an event some cycles after the beat that caused it (about
+    // six for a lookup), and a clear or read at a fixed point of stage 1. With
+    // an event beat in every cycle for this many cycles before the clear and
+    // between the clear and the read, the read returns exactly the events of
+    // the beats between the two, whatever that delay is up to this length.
+    localparam int STREAM_LEAD = 16;
+
+    bit [31:0] corrected_word;
+    bit [31:0] uncorrectable_word;
+    bit [23:0] unpinned_segment;
+    bit [23:0] full_segment;
+    int        refused_offset;
+    bit        clear_loses_event;
+
+    function void event_beat(count_source_t source, bit [3:0] lanes = 4'b1111);
+      bit [31:0] word;
+      case (source)
+        RESERVED_TYPE: reserved_beat();
+        BAD_CLOSE:     void'(close(lba_at(unpinned_segment, $urandom % 256), ST_REJECT));
+        REFUSED_OPEN:  begin
+                         void'(open(lba_at(full_segment, refused_offset), random_ppa(), ST_REJECT));
+                         refused_offset = (refused_offset + 1) % 256;
+                       end
+        default:       begin
+                         word = (source == CORRECTED_READ) ? corrected_word : uncorrectable_word;
+                         lookup_beat(word, word + 1, word, word + 1, lanes,
+                                     (source == CORRECTED_READ) ? ST_OK : ST_REJECT);
+                       end
+      endcase
+    endfunction
+
+    task send_events(count_source_t source, int beats, bit [3:0] lanes = 4'b1111);
+      for (int i = 0; i < beats; i++) begin
+        while (beat_queue.size() >= 8)
+          @(core_fall);
+        event_beat(source, lanes);
+      end
+      wait_quiet();
+    endtask
+
+    // The register against the model, and the model against the value that
+    // the step aims at, so that a step that counted nothing cannot pass
+    task check_count(bit [7:0] addr, bit [27:0] aim, string what);
+      if (counter_value(addr) != aim)
+        report_error($sformatf("%s: the model expects %0d, the step aims at %0d", what, counter_value(addr), aim));
+      check_config(addr, counter_value(addr), what);
+    endtask
+
+    // Clear and read within a stream of events, one beat a cycle
+    task clear_in_stream(bit [7:0] addr, count_source_t source, int per_beat, string what);
+      int        clear_id;
+      int        read_id;
+      int        seen;
+      longint    stalls;
+      longint    accepted;
+      bit [27:0] expected;
+      bit [27:0] value;
+      stalls = stall_cycles;
+      for (int i = 0; i < STREAM_LEAD; i++)
+        event_beat(source);
+      clear_id = config_access(addr, 1'b1, random_ppa());
+      for (int i = 0; i < STREAM_LEAD; i++)
+        event_beat(source);
+      read_id = config_access(addr, 1'b0, 28'h0);
+      wait_quiet();
+
+      if (stall_cycles != stalls) begin
+        report_error($sformatf("%s: the port held the stream for %0d cycles, so the count after the clear is not known",
+                               what, stall_cycles - stalls));
+        return;
+      end
+      if (!answered(clear_id) || !answered(read_id))
+        return;
+      if (result_status[clear_id] != ST_OK || result_ppa[clear_id] != 0)
+        report_error($sformatf("%s: the clear returned %0d with status %0d, expected 0",
+                               what, result_ppa[clear_id], result_status[clear_id]));
+
+      // The beats between clear and read, in port order
+      accepted = result_cycle[read_id] - result_latency[read_id];
+      expected = count_before(addr, accepted);
+      if (expected != 28'(per_beat * STREAM_LEAD))
+        report_error($sformatf("%s: the model expects %0d after the clear, the stream holds %0d",
+                               what, expected, per_beat * STREAM_LEAD));
+      if (clear_loses_event)
+        expected -= 28'(per_beat);
+      if (result_ppa[read_id] != expected)
+        report_error($sformatf("%s: the read after the clear returned %0d, expected %0d",
+                               what, result_ppa[read_id], expected));
+
+      // The count now also holds the events of the beats ahead of the clear
+      // that reached the counter at or after it. Their number is the delay in
+      // cycles, which the interface leaves open, so only its range is
+      // checked, and a clear in a quiet port brings the model back in step.
+      read_config(addr, value);
+      seen = int'(value) / per_beat - STREAM_LEAD;
+      if (int'(value) % per_beat != 0 || seen < 0 || seen > STREAM_LEAD)
+        report_error($sformatf("%s: %0d counted after the clear, outside %0d to %0d",
+                               what, value, per_beat * STREAM_LEAD, 2 * per_beat * STREAM_LEAD));
+      else if (seen == 0)
+        report_error($sformatf("%s: no event reached the counter in the cycle of the clear", what));
+      else
+        $display("saturate: %s, delay from beat to counter in cycles: %0d", what, seen);
+      clear_counter(addr);
+      check_count(addr, 28'h0, {what, " after a clear in a quiet port"});
+    endtask
+
+    task test_saturate();
+      bit [23:0] base;
+      int        id;
+      base              = 24'h005000;
+      unpinned_segment  = base + 24'd1;
+      full_segment      = base + 24'd2;
+      refused_offset    = 0;
+
+      // +clear_loses_event expects a clear that drops the events of its own
+      // cycle, which must fail the run
+      clear_loses_event = $test$plusargs("clear_loses_event");
+
+      // No prefetch, so that no fill takes a bank from the streams
+      id = config_access(8'h00, 1'b1, 28'h0);
+      lookup_beat(lba_at(base, 0), lba_at(unpinned_segment, 0), lba_at(base, 1), lba_at(unpinned_segment, 1),
+                  4'b1111, ST_OK);
+      wait_quiet();
+
+      // Words with an injected single and double flip
+      corrected_word     = lba_at(base, 8'h20);
+      uncorrectable_word = lba_at(base, 8'h40);
+      id = config_access(8'h01, 1'b1, {14'h0, 6'd0, 6'd37, 1'b0, 1'b1});
+      void'(open(corrected_word, random_ppa(), ST_OK));
+      void'(close(corrected_word, ST_OK));
+      id = config_access(8'h01, 1'b1, {14'h0, 6'd40, 6'd3, 1'b1, 1'b1});
+      void'(open(uncorrectable_word + 1, random_ppa(), ST_OK));
+      void'(close(uncorrectable_word + 1, ST_OK));
+      wait_quiet();
+      check_counters();
+
+      // PROTOCOL_ERRORS: single steps to the top, then both kinds of event
+      send_events(RESERVED_TYPE, 65534);
+      check_count(8'h04, 28'hFFFE, "PROTOCOL_ERRORS below the top");
+      send_events(RESERVED_TYPE, 1);
+      check_count(8'h04, 28'hFFFF, "PROTOCOL_ERRORS at the top");
+      send_events(RESERVED_TYPE, 40);
+      send_events(BAD_CLOSE, 40);
+      check_count(8'h04, 28'hFFFF, "PROTOCOL_ERRORS beyond the top");
+      clear_in_stream(8'h04, RESERVED_TYPE, 1, "PROTOCOL_ERRORS with type 3 beats");
+      clear_in_stream(8'h04, BAD_CLOSE, 1, "PROTOCOL_ERRORS with bad closes");
+
+      // ECC_CORRECTED: four lanes a beat, and a last step two past the top
+      send_events(CORRECTED_READ, 16383);
+      check_count(8'h05, 28'hFFFC, "ECC_CORRECTED below the top");
+      send_events(CORRECTED_READ, 1, 4'b0101);
+      check_count(8'h05, 28'hFFFE, "ECC_CORRECTED below the top");
+      send_events(CORRECTED_READ, 1);
+      check_count(8'h05, 28'hFFFF, "ECC_CORRECTED at the top");
+      send_events(CORRECTED_READ, 40);
+      check_count(8'h05, 28'hFFFF, "ECC_CORRECTED beyond the top");
+      clear_in_stream(8'h05, CORRECTED_READ, 4, "ECC_CORRECTED");
+
+      // ECC_UNCORRECTABLE: a last step of three that ends at the top
+      send_events(UNCORRECTABLE_READ, 16383);
+      check_count(8'h06, 28'hFFFC, "ECC_UNCORRECTABLE below the top");
+      send_events(UNCORRECTABLE_READ, 1, 4'b1110);
+      check_count(8'h06, 28'hFFFF, "ECC_UNCORRECTABLE at the top");
+      send_events(UNCORRECTABLE_READ, 40);
+      check_count(8'h06, 28'hFFFF, "ECC_UNCORRECTABLE beyond the top");
+      clear_in_stream(8'h06, UNCORRECTABLE_READ, 4, "ECC_UNCORRECTABLE");
+
+      // REFUSED_OPENS: a segment at the pin limit refuses every open
+      for (int i = 0; i < 15; i++)
+        void'(open(lba_at(full_segment, 2 * i), random_ppa(), ST_OK));
+      wait_quiet();
+      send_events(REFUSED_OPEN, 65534);
+      check_count(8'h07, 28'hFFFE, "REFUSED_OPENS below the top");
+      send_events(REFUSED_OPEN, 1);
+      check_count(8'h07, 28'hFFFF, "REFUSED_OPENS at the top");
+      send_events(REFUSED_OPEN, 40);
+      check_count(8'h07, 28'hFFFF, "REFUSED_OPENS beyond the top");
+      clear_in_stream(8'h07, REFUSED_OPEN, 1, "REFUSED_OPENS");
+      for (int i = 0; i < 15; i++)
+        void'(close(lba_at(full_segment, 0), ST_OK));
+      wait_quiet();
+
+      id = config_access(8'h00, 1'b1, 28'h3);
+      check_status_register(-1, 0, 0, 0);
+      check_counters();
+    endtask
+
+    // ========================================================================
     // Run selection
     // ========================================================================
     task run(string test_name);
@@ -2166,6 +2376,7 @@ package l2p_tb_env;
         "random":      test_random();
         "wb_queue":    test_wb_queue();
         "wb_ring":     test_wb_ring();
+        "saturate":    test_saturate();
         default:       report_error($sformatf("unknown test %s", test_name));
       endcase
       wait_quiet();
