@@ -89,8 +89,7 @@
       "+test=wb_reset",
       "+test=all_resets",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=saturate"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2143,7 +2143,7 @@ package l2p_tb_env;
     endtask
 
     // ========================================================================
-    // Run: saturate
+    // Run: saturate, also at the end of the config run
     // ========================================================================
     // The rc16 counters driven to 0xFFFF and their events:
     //   PROTOCOL_ERRORS    type 3 beats, and bad closes beyond the top
@@ -2367,7 +2367,10 @@ package l2p_tb_env;
                          test_fills();
                          test_wb_ring();
                        end
-        "config":      test_config();
+        "config":      begin
+                         test_config();
+                         test_saturate();
+                       end
         "prefetch":    test_prefetch();
         "core_reset":  test_core_reset();
         "fill_reset":  test_fill_reset();
