@@ -312,6 +312,8 @@ eviction or reset, meet on one address or resource.
        stage 1 sees the block when the beat passes it, so requests accepted
        earlier are counted, while their fills and write-backs may still be
        under way.
+   * - Prefetch accounting
+     - See section 6.2 (new in release 1.1).
    * - Fills and resets
      - See section 11.
 
@@ -327,6 +329,9 @@ a segment's write-back frame is sent.
 
 6 Prefetch
 ==========
+
+6.1 Candidates
+--------------
 
 The sequential-run detector holds NUM_STREAMS trackers (32 in this design).
 Each tracker holds a next LBA, a hit count that saturates at 3 and the last
@@ -360,6 +365,77 @@ complete stage 1. Replayed lookups and updates do not train the trackers.
 The prefetch depth (1 to 4) and the enable are in CONTROL. With prefetch
 disabled no candidate is presented.
 
+6.2 Accounting (new in release 1.1)
+-----------------------------------
+
+Three rc16 registers (section 7) count how well prefetching serves the
+lookups, so that the controller can set the prefetch depth. They count the
+in-flight entries that a candidate allocates (rule 6), called prefetch
+entries here. An entry stays a prefetch entry until the first request
+merges onto it (section 5.2), and is then served as a demand miss.
+
+- PREFETCH_FETCHES counts each fetch issued by a prefetch entry.
+- PREFETCH_LATE counts each prefetch entry whose first request merges onto
+  it after its fetch was issued, once per entry.
+- PREFETCH_HITS counts each segment installed by a prefetch entry that no
+  request merged onto, at the first lookup that then reads the segment
+  while it is resident, once per installation. The lanes of one beat that
+  read such a segment in one cycle count once, and lanes of one beat that
+  complete in different cycles count once in all.
+
+A prefetch entry that is dropped (rule 7) counts nothing. A prefetch fetch
+whose fill fails its CRC, or that fill_rst_n aborts, has counted in
+PREFETCH_FETCHES and never counts in PREFETCH_HITS, and a request that
+merges onto it afterwards counts it in PREFETCH_LATE. Updates, replayed
+requests and the candidate's own match count nowhere and leave an
+installation's hit open. A segment that leaves its slot (section 5.1)
+before a lookup reads it counts no hit, and a lookup that reads it in the
+cycle in which a miss takes its slot still counts.
+
+The counts follow stage 1, which the ports show as follows. A beat accepted
+at edge a reaches stage 1 in cycle a (from edge a to edge a+1) unless stage
+1 is held. A held beat is shown by cmd_ready at 0 (section 2.1), and each
+cycle that a beat waits ahead of it moves a beat's stage-1 cycle one later.
+For a fetch, let f be the edge at which disp_fetch_valid rises. Its entry
+issued the fetch in cycle f-2.
+
+============================ ==============================================
+Request in stage 1 in cycle  Outcome for a fetch at edge f
+============================ ==============================================
+f-4 or earlier               the request merges before the issue: a demand
+                             fetch, counted nowhere
+f-3 or later, before the     the first such request counts the entry in
+installation                 PREFETCH_LATE, and the fetch counts in
+                             PREFETCH_FETCHES
+none before the installation the fetch counts in PREFETCH_FETCHES, and the
+                             first lookup that reads the segment while it
+                             is resident counts in PREFETCH_HITS
+============================ ==============================================
+
+A request decides only while it waits for the entry: a request answered
+before the segment was fetched again, from an earlier copy, makes no fetch a
+demand fetch. The installation is the cycle in which the fill reader finds
+the trailer's CRC good (design specification, section 8.1). While the fill
+ring is otherwise empty, it comes 7 or 8 core_clk cycles after the cycle
+that holds the falling fill_clk edge capturing the trailer at the pins, and
+one cycle later when a pointer synchronizer resolves late. A
+request in stage 1 in that cycle or earlier waits for the fill and counts in
+PREFETCH_LATE, and a lookup in stage 1 in a later cycle reads the slot and
+counts in PREFETCH_HITS.
+
+A configuration beat in stage 1 in cycle w reads each count as it stood at
+edge w, and a clear in cycle w keeps the events counted at edge w+1.
+
+- PREFETCH_FETCHES counts a fetch at its edge f. A read in cycle w includes
+  the fetches with f at w or earlier, and a clear in cycle w keeps those
+  with f at w+1 or later.
+- PREFETCH_LATE and PREFETCH_HITS count the request of stage-1 cycle c at
+  edge c+2. A read in cycle w includes the requests of cycle w-2 and
+  earlier, and a clear in cycle w keeps those of cycle w-1 and later. In
+  port order, with nothing held, a lookup accepted in the cycle just before
+  a configuration beat is therefore counted after that beat's read or
+  clear.
+
 
 7 Configuration registers
 =========================
@@ -384,6 +460,12 @@ Addr  Name              Access Bits
 0x06  ECC_UNCORRECTABLE rc16   words found with a double error
 0x07  REFUSED_OPENS     rc16   opens refused by the pin limits
 0x08  FILL_ABORTS       rc16   in-flight fills aborted by fill_rst_n
+0x09  PREFETCH_FETCHES  rc16   fetches issued by prefetch entries
+                               (section 6.2, new in release 1.1)
+0x0A  PREFETCH_LATE     rc16   prefetch entries whose first request came
+                               after the fetch (new in release 1.1)
+0x0B  PREFETCH_HITS     rc16   prefetch installations read by a lookup
+                               (new in release 1.1)
 ===== ================= ====== ==============================================
 
 The access types work as follows.
@@ -393,7 +475,8 @@ The access types work as follows.
 - rc16: a 16-bit counter that saturates at 0xFFFF. A read returns the count.
   A write of any value clears it and returns 0. Events in the cycle of the
   clear are counted after it, so none is lost.
-- Any other address returns 0 with code 3.
+- Any other address returns 0 with code 3. Before release 1.1 this held for
+  0x09 to 0x0B too.
 
 When ECC_INJECT is armed, the next update write flips bit a of the stored
 64-bit codeword, and also bit b when double is set, after which arm clears

@@ -360,6 +360,59 @@ stay within 0 to 15, that at most 24 slots are pinned and that every entry's
 slot is held.
 
 
+5.4 Prefetch accounting (new in release 1.1)
+--------------------------------------------
+
+Three rc16 counters in l2p_config, at 0x09 to 0x0B, count the prefetch
+entries' fetches, late requests and hits (interface specification, section
+6.2). Their events come from registers, one cycle after stage 1 for the
+requests, so the stage-1 commit reaches no new logic but one flop a lane.
+The counters clear and saturate as the other six, with a step of 0 or 1
+for fetches and late requests and 0 to 4 for hits.
+
+============ =============================================== ===============
+Event        Condition, in the cycle named                   Counted at
+============ =============================================== ===============
+fetch        issue of entry e with its prefetch flag set,    end of i+1
+             in the issue cycle i, registered once
+late         a merge applied in cycle c+1 (decided in stage  end of c+1
+             1 in c) onto an entry with its prefetch flag
+             set that is FETCHED, final, or issuing in c+1
+hit          a lane loaded into the map cache's stage-1      end of c+1
+             register in c, read in c+1 as a read of a
+             marked slot; one count a slot
+============ =============================================== ===============
+
+Each of the 48 slots has a prefetch mark. It is set at the end of an
+installation cycle t when the installing entry holds its prefetch flag and
+no merge onto it is staged in t. A merge decided in stage 1 in t is applied
+in t+1, and the mark is withdrawn at the end of t+1. The entry is live in
+that cycle, so every request to the segment merges onto it and none reads
+the slot. The mark is cleared at the end of the cycle in which a lane reads
+the slot (c+1), one cycle after the cycle in which the slot is taken as a
+victim, and at core_rst_n. The victim clear is late so that a lookup that
+reads the slot in the victim cycle still finds the mark. The slot is
+RESERVED in the cycle after, so no installation or read meets the late
+clear, and the RTL asserts that no mark is set and cleared in one cycle.
+
+Where events meet on one entry or slot in a cycle, the outcome is as
+follows.
+
+- A merge decided in stage 1 in i-2 or earlier clears the flag before the
+  issue, and the fetch counts nowhere. A merge decided in i-1 or i leaves
+  the flag set in the issue cycle, so the fetch and the late request both
+  count.
+- A merge decided in t-1 counts as late and the installation sets no mark.
+  A merge decided in t counts as late and withdraws the mark in t+1.
+- A fill that fails its CRC, or a fill_rst_n abort, has counted its fetch
+  and sets no mark. A merge applied while the failed entry is still live
+  counts as late.
+- Lanes of one beat on one marked slot in one cycle count once, and lanes
+  of that beat that complete in a later cycle find the mark cleared.
+- Replays read only slots of entries that had waiters, which carry no
+  mark. Updates and the candidate's match neither count nor clear a mark.
+
+
 6 Ordering and replay rules
 ===========================
 
