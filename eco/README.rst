@@ -1,0 +1,79 @@
+.. ============================================================================
+.. README.rst : functional ECO 1, prefetch accounting registers
+.. ============================================================================
+
+======================================
+ECO 1: prefetch accounting (release 1.1)
+======================================
+
+ECO 1 adds three read-clear counters to release 1.0, so that the
+controller's firmware can judge how well prefetching works and choose the
+prefetch depth in CONTROL.
+
+===== ================= ====== ===========================================
+Addr  Name              Access Counts
+===== ================= ====== ===========================================
+0x09  PREFETCH_FETCHES  rc16   fetches issued by prefetch entries
+0x0A  PREFETCH_LATE     rc16   prefetch entries whose first request came
+                               after the fetch, once each
+0x0B  PREFETCH_HITS     rc16   prefetch installations with no waiter that
+                               a lookup then reads, once each
+===== ================= ====== ===========================================
+
+The rules, with the outcome wherever two events meet in a cycle, are in
+the interface specification (sections 6.2 and 7) and the design
+specification (section 5.4). Hit latency stays 6 cycles and conflict-free
+throughput 4,000 lookups per 1,000 cycles, since nothing is added to the
+lookup path or to the stall terms.
+
+1 Patch
+=======
+
+l2p_eco1.patch changes the RTL, the testbench and the reference model of
+release 1.0, for ``patch -p1`` at the repository's root. The files of the
+frozen design are not edited: ``make eco1-source`` copies them to
+build/eco1/source and applies the patch there, so that ``make`` still
+builds release 1.0 with its own hashes.
+
+=================== ========================================================
+File                Change
+=================== ========================================================
+l2p_pkg.sv          addresses 0x09 to 0x0B
+l2p_miss_table.sv   fetch and late events from the prefetch flags, the
+                    installation's mark and its withdrawal a cycle later
+l2p_tag_array.sv    a prefetch mark on each of the 48 slots, the victim
+                    clear one cycle late, the hit step of 0 to 4
+l2p_map_cache.sv    one flop a lane: the lane was loaded into the stage-1
+                    register
+l2p_config.sv       three counters, their clear and read
+l2p_request_ctrl.sv wiring
+l2p_top.sv          wiring
+l2p_ref_model.sv    the three counters with their windows at the ports
+l2p_tb_env.sv       range checks in every run, exact cases in the prefetch
+                    run, unknown addresses from 0x0C
+l2p_tb.sv           cmd_ready in every cycle, for the stall windows
+l2p_tb_flash_phy.sv the core cycle of each trailer
+=================== ========================================================
+
+The logic is fed from registers wherever it can be. The hits are taken from
+the map cache's stage-1 register one cycle after stage 1, so the late
+stage-1 commit reaches only four new flops, and the cones that the layout
+ECO copies stay small (design review, R30).
+
+2 Layout
+========
+
+The layout change is a scripted stage on release 1.0's final routed
+database (flow/eco1.mk, flow/eco1/). It synthesizes the patched copy with
+the release's synthesis script, lists the registers that are new or whose
+next state changed, copies their fan-in cones into the database, cut at
+nets of the database that compute the same function, removes the gates
+left without loads, places the new cells with every other cell locked,
+joins the new flops to leaf nets of the clock trees and to the scan chains,
+routes the changed nets, repairs timing at sign-off's parasitics with
+buffers and new cells only, repairs antennas, fills and streams the GDS.
+Each step writes its database under build/eco1/layout.
+
+signoff/l2p_eco1.toml signs the result off with the same locked limits, a
+frozen check against release 1.0's final layout, and the goal that no cell
+of release 1.0 moves.
