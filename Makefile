@@ -424,7 +424,9 @@ clock-reports-selftest:
 # checks of the final database, one line each. Runs outside CI.
 SIGNOFF_DIR  ?= build/signoff/l2p
 SIGNOFF_JOBS ?= 12
-SIGNOFF_STEPS := final signoff-run scan-sim xcheck clock-report fill-skew wb-skew utilization
+SIGNOFF_STEPS := final signoff-run scan-sim xcheck clock-report fill-skew wb-skew utilization \
+  eco1 eco1-signoff-run eco1-scan-sim eco1-xcheck eco1-clock-report eco1-fill-skew eco1-wb-skew \
+  eco1-utilization
 
 .PHONY: signoff-run
 signoff-run: $(BUILD)/final/l2p_top.gds
@@ -443,7 +445,27 @@ signoff:
 	  fi; \
 	done; \
 	grep -h "SIGNOFF" build/signoff/make_signoff-run.log | tail -n 1; \
+	grep -h "SIGNOFF" build/signoff/make_eco1-signoff-run.log | tail -n 1; \
 	exit $$status
+
+# ECO 1 on release 1.0's database (flow/eco1.mk): the whole sign-off run
+# of its own configuration, and the own checks on its final database and
+# on the patched RTL
+ECO1_SIGNOFF_DIR ?= build/signoff/l2p_eco1
+ECO1_CHECKS      := build/checks/eco1
+ECO1_RTL_FILES    = $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design_eco1.json'))['files']))")
+
+.PHONY: eco1-signoff-run eco1-scan-sim eco1-xcheck eco1-clock-report eco1-fill-skew eco1-wb-skew eco1-utilization
+eco1-signoff-run: build/eco1/final/l2p_top.gds
+	signoff run signoff/l2p_eco1.toml -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_DIR)
+
+eco1-xcheck: eco1-source
+	$(MAKE) --no-print-directory xcheck XCHECK=build/eco1/xcheck RTL_FILES="$(ECO1_RTL_FILES)"
+
+eco1-scan-sim eco1-clock-report eco1-fill-skew eco1-wb-skew eco1-utilization: build/eco1/final/l2p_top.gds
+	$(MAKE) --no-print-directory $(patsubst eco1-%,%,$@) CHECK_STAGE=final \
+	  CHECK_DB=build/eco1/final/l2p_top.odb CHECK_DIR=$(ECO1_CHECKS) \
+	  CHECK_RUN="build/eco1, commit $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)"
 
 # Protocol models, outside CI
 .PHONY: model
@@ -465,3 +487,6 @@ clean:
 
 # Hand-off views
 include flow/handoff.mk
+
+# ECO 1, release 1.1
+include flow/eco1.mk

@@ -1,0 +1,220 @@
+# ============================================================================
+# eco1.mk : functional ECO 1 on the routed release 1.0
+# ============================================================================
+
+ECO1        ?= build/eco1
+ECO1_PATCH  ?= eco/l2p_eco1.patch
+ECO1_DESIGN ?= eco/design_eco1.json
+ECO1_START  ?= $(RESULTS)/6_final.odb
+ECO1_LAYOUT := $(ECO1)/layout
+ECO1_VARIANT_RESULTS := $(LAYOUT_HOME)/results/ihp-sg13g2/l2p/eco1
+
+# Stamps of the ECO's own, so that the release's folder is only read
+ECO1_STAMPS := $(ECO1)/stamps
+eco1_stamp = $(addprefix $(ECO1_STAMPS)/,$(addsuffix .sha256,$(1)))
+
+.PRECIOUS: $(ECO1_STAMPS)/%.sha256
+$(ECO1_STAMPS)/%.sha256: % FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
+# Files of release 1.0 are read, never made, so that no rule of the release
+# runs from here
+eco1_release = $(addprefix $(ECO1_STAMPS)/release/,$(addsuffix .sha256,$(1)))
+
+.PRECIOUS: $(ECO1_STAMPS)/release/%.sha256
+$(ECO1_STAMPS)/release/%.sha256: FORCE
+	@test -f $* || { echo "$* of release 1.0 is missing"; exit 1; }
+	@mkdir -p $(dir $@)
+	@sha256sum $* | cmp -s - $@ || sha256sum $* > $@
+
+# Sources of the patched copy: rtl/, tb/ and every file that design.json lists
+ECO1_LISTED := $(shell python3 -c "import json; d = json.load(open('design.json')); \
+  print(' '.join(d['files'] + d['bench']['files'] + [d['model'], d['spec']]))")
+ECO1_RELEASE_FILES := $(sort $(wildcard rtl/* tb/*) $(ECO1_LISTED))
+
+# ----------------------------------------------------------------------------
+# Patched sources and their synthesis
+# ----------------------------------------------------------------------------
+.PHONY: eco1-source eco1-synth
+eco1-source: $(ECO1)/source/patched
+
+$(ECO1)/source/patched: $(call eco1_stamp,$(ECO1_RELEASE_FILES) $(ECO1_PATCH))
+	rm -rf $(ECO1)/source
+	mkdir -p $(ECO1)/source
+	cp -r rtl tb $(ECO1)/source/
+	for file in $(filter-out rtl/% tb/%,$(ECO1_LISTED)); do \
+	  mkdir -p $(ECO1)/source/$$(dirname $$file); cp $$file $(ECO1)/source/$$file; done
+	cd $(ECO1)/source && patch -p1 --batch --no-backup-if-mismatch < $(CURDIR)/$(ECO1_PATCH) > patch.log
+	cat $(ECO1)/source/patch.log
+	touch $@
+
+eco1-synth: $(ECO1)/synth/l2p_top.v
+
+$(ECO1)/synth/files.f: $(ECO1)/source/patched $(call eco1_stamp,$(ECO1_DESIGN))
+	mkdir -p $(dir $@)
+	python3 -c "import json, os; print('\n'.join(os.path.abspath('$(ECO1)/source/' + f.split('/source/', 1)[1]) \
+	  for f in json.load(open('$(ECO1_DESIGN)'))['files']))" > $@
+	for file in $$(cat $@); do test -f $$file || { echo "$$file is missing"; exit 1; }; done
+
+$(ECO1)/synth/l2p_top.v: $(ECO1)/synth/files.f $(call eco1_stamp,constraints/l2p_func.sdc tools/synth.tcl)
+	$(call synthesize,$<,constraints/l2p_func.sdc,$@.tmp,$(ECO1)/synth/cells.txt,$(ECO1)/synth/synth.log)
+	mv $@.tmp $@
+	tail -n 12 $(ECO1)/synth/synth.log
+
+# ----------------------------------------------------------------------------
+# Registers that changed, and their cones
+# ----------------------------------------------------------------------------
+ECO1_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist, \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+.PHONY: eco1-cones
+eco1-cones: $(ECO1)/cones/cones.txt
+
+# Both netlists are simulated with scan_en low, and scan_out, which the
+# layout adds, is left out
+ECO1_COMPARE = python3 flow/eco1/cones.py $(addprefix --liberty ,$(ECO1_LIBERTY)) \
+  --hold scan_en=0 --inserted 'scan_out*'
+
+$(ECO1)/cones/cones.txt: $(call eco1_release,$(RESULTS)/6_final.v) \
+  $(call eco1_stamp,$(ECO1)/synth/l2p_top.v flow/eco1/cones.py)
+	mkdir -p $(dir $@)
+	$(ECO1_COMPARE) --release $(RESULTS)/6_final.v --patched $(ECO1)/synth/l2p_top.v \
+	  --cones $@.tmp --report $(ECO1)/cones/report.txt | grep -v "^new "
+	mv $@.tmp.nets $(ECO1)/cones/nets.txt
+	mv $@.tmp $@
+
+# ----------------------------------------------------------------------------
+# Layout steps
+# ----------------------------------------------------------------------------
+# The flow's settings as the release's steps see them, read once
+$(ECO1)/flow.env: $(call eco1_stamp,flow/config.mk flow/route.mk flow/clock.mk)
+	mkdir -p $(dir $@)
+	$(layout_flow) FLOW_VARIANT=eco1 $(addprefix print-,DONT_USE_CELLS FILL_CELLS FAST_LIB_FILES \
+	  L2P_ROOT L2P_FUNC_SDC L2P_SHIFT_SDC L2P_RCX_RULES L2P_ECO_SETUP_MARGIN L2P_ECO_HOLD_MARGIN \
+	  L2P_ECO_SHIFT_HOLD_MARGIN L2P_ECO_ROUNDS L2P_ECO_ROUTE_ITERATIONS L2P_ECO_ANTENNA_ROUNDS) \
+	  | sed -n 's/^\([A-Z0-9_]*\): \(.*\)$$/export \1="\2"/p' > $@.tmp
+	test $$(wc -l < $@.tmp) -eq 13
+	echo 'export PLATFORM_DIR="$(PLATFORM_DIR)"' >> $@.tmp
+	mv $@.tmp $@
+
+# eco1_step NAME, INPUT, SCRIPT, MORE_INPUTS: one step from the database
+# before it, which writes its own beside its lists and log
+define eco1_step
+.PHONY: eco1-$(3)
+eco1-$(3): $(ECO1_LAYOUT)/$(1).odb
+
+$(ECO1_LAYOUT)/$(1).odb: $(if $(filter $(ECO1_START),$(2)),$(call eco1_release,$(2)),$(call eco1_stamp,$(2))) \
+  $(call eco1_stamp,flow/eco1/common.tcl flow/eco1/$(3).tcl $(4)) $(ECO1)/flow.env
+	mkdir -p $(ECO1_LAYOUT)
+	rm -f $$@ $(ECO1_LAYOUT)/$(1)_drc.rpt
+	. ./$(ECO1)/flow.env && ECO1_INPUT=$(2) ECO1_OUTPUT=$$@ ECO1_CONES=$(ECO1)/cones/cones.txt \
+	  $$(call layout_script,flow/eco1/$(3).tcl) > $(ECO1_LAYOUT)/$(1).log 2>&1 \
+	  || { grep -h "ERROR" $(ECO1_LAYOUT)/$(1).log; tail -n 5 $(ECO1_LAYOUT)/$(1).log; rm -f $$@; exit 1; }
+	grep -h "ECO-0[0-9]*[0-9]\] " $(ECO1_LAYOUT)/$(1).log | cut -c1-160 | tail -n 24
+endef
+
+$(eval $(call eco1_step,1_cones,$(ECO1_START),cones,$(ECO1)/cones/cones.txt))
+$(eval $(call eco1_step,2_place,$(ECO1_LAYOUT)/1_cones.odb,place,))
+$(eval $(call eco1_step,3_clock_scan,$(ECO1_LAYOUT)/2_place.odb,clock_scan,$(ECO1)/cones/cones.txt))
+$(eval $(call eco1_step,4_route,$(ECO1_LAYOUT)/3_clock_scan.odb,route,))
+$(eval $(call eco1_step,5_repair,$(ECO1_LAYOUT)/4_route.odb,repair,flow/layer_rc.tcl flow/scale_spef.py $(FLOW_FILES)))
+$(eval $(call eco1_step,6_antenna,$(ECO1_LAYOUT)/5_repair.odb,antenna,))
+$(eval $(call eco1_step,7_fill,$(ECO1_LAYOUT)/6_antenna.odb,fill,))
+
+# ----------------------------------------------------------------------------
+# Final database, DEF and GDS
+# ----------------------------------------------------------------------------
+# The filled database is the fill step's result of a flow variant of its
+# own, whose final steps write the reports, the DEF and the GDS as the
+# release's did.
+.PHONY: eco1-final
+eco1-final: $(ECO1)/final/l2p_top.gds
+
+$(ECO1)/final/l2p_top.gds: $(call eco1_stamp,$(ECO1_LAYOUT)/7_fill.odb $(FLOW_FILES) flow/clock.mk flow/route.mk) \
+  $(call eco1_release,$(RESULTS)/6_1_fill.sdc $(RESULTS)/5_route.sdc)
+	rm -rf $(ECO1_VARIANT_RESULTS)
+	mkdir -p $(ECO1_VARIANT_RESULTS) $(ECO1)/final
+	cp $(ECO1_LAYOUT)/7_fill.odb $(ECO1_VARIANT_RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/5_route.sdc $(ECO1_VARIANT_RESULTS)/
+	$(layout_flow) FLOW_VARIANT=eco1 do-6_final.sdc do-6_report
+	$(layout_flow) FLOW_VARIANT=eco1 do-gds
+	cp $(ECO1_VARIANT_RESULTS)/6_final.odb $(ECO1)/final/l2p_top.odb
+	cp $(ECO1_VARIANT_RESULTS)/6_final.def $(ECO1)/final/l2p_top.def
+	cp $(ECO1_VARIANT_RESULTS)/6_final.gds $@
+
+$(ECO1)/final/l2p_top.def $(ECO1)/final/l2p_top.odb: $(ECO1)/final/l2p_top.gds
+
+# The final netlist against the patched synthesis, over the cone search's
+# random values; sign-off's equiv gives the proof
+.PHONY: eco1-compare
+eco1-compare: $(ECO1)/final/l2p_top.gds
+	$(ECO1_COMPARE) --compare --release $(ECO1_VARIANT_RESULTS)/6_final.v --patched $(ECO1)/synth/l2p_top.v \
+	  | tee $(ECO1)/final/compare.txt
+
+# ----------------------------------------------------------------------------
+# Worst paths against release 1.0
+# ----------------------------------------------------------------------------
+# Setup at the slow corner and hold at the fast one, each database
+# extracted and scaled to sign-off's corner as the project's reports are
+ECO1_PATHS := $(ECO1)/paths
+
+eco1_paths = L2P_DB=$(1) L2P_CORNER=$(2) L2P_SDC=constraints/l2p_func.sdc L2P_CLOCKS=propagated \
+  L2P_PARASITICS=scaled:$(ECO1_PATHS)/$(3) L2P_RUN="$(3), commit $(shell git rev-parse --short HEAD)" \
+  L2P_START_UTILIZATION=$(L2P_START_UTILIZATION) L2P_TABLE=$(ECO1_PATHS)/$(3).$(2).txt \
+  L2P_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) $(call report_script,flow/eco1/paths.tcl) \
+  > $(ECO1_PATHS)/$(3).$(2).log 2>&1 || { tail -n 5 $(ECO1_PATHS)/$(3).$(2).log; exit 1; }
+
+.PHONY: eco1-paths
+eco1-paths: $(ECO1)/final/l2p_top.odb $(call eco1_release,$(RESULTS)/6_final.odb)
+	mkdir -p $(ECO1_PATHS)
+	$(call eco1_paths,$(RESULTS)/6_final.odb,slow,release)
+	$(call eco1_paths,$(RESULTS)/6_final.odb,fast,release)
+	$(call eco1_paths,$(ECO1)/final/l2p_top.odb,slow,eco1)
+	$(call eco1_paths,$(ECO1)/final/l2p_top.odb,fast,eco1)
+	python3 flow/eco1/paths.py --check setup $(ECO1_PATHS)/release.slow.txt $(ECO1_PATHS)/eco1.slow.txt \
+	  | tee $(ECO1_PATHS)/paths.txt
+	python3 flow/eco1/paths.py --check hold $(ECO1_PATHS)/release.fast.txt $(ECO1_PATHS)/eco1.fast.txt \
+	  | tee -a $(ECO1_PATHS)/paths.txt
+
+# ----------------------------------------------------------------------------
+# Whole stage
+# ----------------------------------------------------------------------------
+.PHONY: eco1
+eco1: eco1-final eco1-compare eco1-except-check
+	head -n 12 $(ECO1)/cones/report.txt
+
+# ----------------------------------------------------------------------------
+# Exceptions of the frozen layout
+# ----------------------------------------------------------------------------
+# The cells that the ECO removed and the flops that it added are listed in
+# the ECO's sign-off configuration. eco1-except writes them there, and
+# eco1-except-check fails while they are not this ECO's.
+ECO1_CONFIG  := signoff/l2p_eco1.toml
+ECO1_REMOVED  = $(ECO1_LAYOUT)/1_cones.removed $(ECO1_LAYOUT)/3_clock_scan.removed
+
+.PHONY: eco1-except eco1-except-check
+eco1-except: $(ECO1_LAYOUT)/7_fill.odb
+	python3 flow/eco1/frozen_except.py --config $(ECO1_CONFIG) --cones $(ECO1)/cones/cones.txt $(ECO1_REMOVED)
+	signoff validate $(ECO1_CONFIG)
+
+eco1-except-check: $(ECO1_LAYOUT)/7_fill.odb
+	python3 flow/eco1/frozen_except.py --check --config $(ECO1_CONFIG) --cones $(ECO1)/cones/cones.txt $(ECO1_REMOVED)
+
+# ----------------------------------------------------------------------------
+# Equivalence of the ECO's netlist and the patched synthesis
+# ----------------------------------------------------------------------------
+# The equivalence checker proves the final netlist against the patched
+# synthesis register by register, both without their scan outputs, as
+# sign-off's equiv does but in a minute
+ECO1_EQUIV := $(ECO1)/equiv
+
+.PHONY: eco1-equivalence
+eco1-equivalence: $(ECO1)/final/l2p_top.gds
+	rm -rf $(ECO1_EQUIV)/final
+	mkdir -p $(ECO1_EQUIV)/final
+	python3 tests/equiv/drop_ports.py --port scan_out $(ECO1)/synth/l2p_top.v $(ECO1_EQUIV)/final/golden.v
+	python3 tests/equiv/drop_ports.py --port scan_out $(ECO1_VARIANT_RESULTS)/6_final.v $(ECO1_EQUIV)/final/net.v
+	$(call equivalence,$(ECO1_EQUIV),final,netlist,$(ECO1_EQUIV)/final/equivalence.log); \
+	  status=$$?; tail -n 3 $(ECO1_EQUIV)/final/equivalence.log; exit $$status

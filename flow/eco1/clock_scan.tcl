@@ -1,0 +1,247 @@
+# ============================================================================
+# clock_scan.tcl : new flops joined to clock, reset and scan
+# ============================================================================
+source [file join [file dirname [info script]] common.tcl]
+
+# The kit's fanout limit, which holds on the clock and test trees too
+set fanout 8
+
+set handle [open $::env(ECO1_CONES)]
+set cone_lines [split [read $handle] "\n"]
+close $handle
+
+proc is_flop {inst} {
+  string match sg13g2_sdf* [[$inst getMaster] getName]
+}
+
+# Root of a tree behind a pin, past buffers, inverters and delay cells, as
+# {name parity}: an instance, or a port as port:NAME
+proc tree_root {iterm} {
+  set parity 0
+  set net [$iterm getNet]
+  while {1} {
+    if {$net eq "NULL"} { return [list "" $parity] }
+    if {[llength [$net getBTerms]] && [$net getFirstOutput] eq "NULL"} {
+      return [list "port:[[lindex [$net getBTerms] 0] getName]" $parity]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return [list "" $parity] }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} { return [list [string map {\\ ""} [$inst getName]] $parity] }
+    if {[string match sg13g2_inv* $master]} { set parity [expr {1 - $parity}] }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc distance {a b} {
+  lassign [center $a] ax ay
+  lassign [center $b] bx by
+  expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+# Existing flops by distance from a new one
+set flops {}
+foreach inst [$block getInsts] {
+  if {[is_flop $inst]} { lappend flops $inst }
+}
+set new_flops {}
+foreach line $cone_lines {
+  if {[lindex $line 0] eq "register"} {
+    set inst [$block findInst [lindex $line 1]]
+    lappend new_flops $inst
+    set flops [lsearch -all -inline -not -exact $flops $inst]
+  }
+}
+proc nearest {inst flops} {
+  lmap item [lsort -real -index 0 [lmap flop $flops { list [distance $inst $flop] $flop }]] { lindex $item 1 }
+}
+
+# The net of the nearest flop whose pin has the same root and a net with room
+proc join_nearest {inst pin root parity order} {
+  global fanout
+  foreach flop $order {
+    set iterm [$flop findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [loads_of $net]] >= $fanout} continue
+    if {[tree_root $iterm] ne [list $root $parity]} continue
+    set target [$inst findITerm $pin]
+    if {[$target getNet] ne "NULL"} { $target disconnect }
+    $target connect $net
+    mark_net $net
+    return $flop
+  }
+  utl::error ECO 301 "[$inst getName]: no $pin net of root $root with room for another load"
+}
+
+# ----------------------------------------------------------------------------
+# Clock and reset
+# ----------------------------------------------------------------------------
+set neighbour {}
+foreach line $cone_lines {
+  lassign $line kind name parity root_kind root
+  if {$kind ni {clock reset}} continue
+  if {$root_kind eq "port"} { set root port:$root }
+  set inst [$block findInst $name]
+  set order [nearest $inst $flops]
+  if {$kind eq "clock"} {
+    set flop [join_nearest $inst CLK $root $parity $order]
+    dict set neighbour $inst $flop
+    utl::info ECO 310 [format "%s: clock from %s, %.1f um away" $name [[[$inst findITerm CLK] getNet] getName] \
+      [microns [distance $inst $flop]]]
+  } else {
+    join_nearest $inst RESET_B $root $parity $order
+  }
+}
+foreach inst $new_flops {
+  if {![dict exists $neighbour $inst]} { utl::error ECO 302 "[$inst getName] has no clock" }
+}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Chains from each scan_in port, with their flops. A link may pass
+# buffers, inverter pairs and delay cells, which repair put there. It ends
+# at the next flop's SCD pin or at the scan_out buffer: {pin flop parity}.
+proc scan_link {net {parity 0}} {
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "SCD"} { return [list $iterm $inst $parity] }
+    if {[string match scan_out_buffer_* [$inst getName]]} { return [list $iterm "" $parity] }
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+      set found [scan_link [[output_iterm $inst] getNet] [expr {[string match sg13g2_inv* $master] ? 1 - $parity : $parity}]]
+      if {[llength $found]} { return $found }
+    }
+  }
+  return {}
+}
+
+set chains {}
+set chain_of {}
+for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set members {}
+  while {1} {
+    lassign [scan_link $net] - next parity
+    if {$next eq ""} break
+    if {$parity} { utl::error ECO 305 "the scan link into [$next getName] inverts" }
+    lappend members $next
+    dict set chain_of $next $chain
+    set net [[$next findITerm Q] getNet]
+  }
+  dict set chains $chain $members
+}
+set chained [llength [dict keys $chain_of]]
+if {$chained != [llength $flops]} {
+  utl::error ECO 303 "[llength $flops] flops, but $chained of them in a chain"
+}
+
+# Each domain's chains keep their spread: none grows past the release's
+# longest, or the mean once the new flops are in
+set release_lengths {}
+dict for {chain members} $chains { dict set release_lengths $chain [llength $members] }
+# A flop's clock domain and edge, through any clock gate
+proc domain {inst} {
+  lassign [tree_root [$inst findITerm CLK]] root parity
+  set gate [[ord::get_db_block] findInst $root]
+  while {$gate ne "NULL" && [string match sg13g2_*lgcp* [[$gate getMaster] getName]]} {
+    lassign [tree_root [$gate findITerm CLK]] root gate_parity
+    set parity [expr {$parity ^ $gate_parity}]
+    set gate [[ord::get_db_block] findInst $root]
+  }
+  list $root $parity
+}
+set domain_chains {}
+dict for {chain members} $chains { dict lappend domain_chains [lindex [domain [lindex $members 0]] 0] $chain }
+set limits {}
+dict for {root chain_list} $domain_chains {
+  set total 0
+  set longest 0
+  foreach chain $chain_list {
+    incr total [dict get $release_lengths $chain]
+    set longest [expr {max($longest, [dict get $release_lengths $chain])}]
+  }
+  foreach inst $new_flops {
+    if {[lindex [domain $inst] 0] eq $root} { incr total }
+  }
+  dict set limits $root [expr {max($longest, int(ceil(double($total) / [llength $chain_list])))}]
+}
+set lengths $release_lengths
+
+# The new flops are taken pair by pair: of all new flops and chains with
+# room, the one closest to a flop of that chain, of its domain and edge,
+# goes in after that flop. A synchronizer's first stage is never followed,
+# since it must feed its second stage alone.
+set candidates {}
+foreach inst $new_flops {
+  set clock [domain $inst]
+  dict set clocks $inst $clock
+  dict set candidates $inst [lmap flop [nearest $inst [dict keys $chain_of]] {
+    if {[string match *.meta* [$flop getName]] || [domain $flop] ne $clock} continue
+    set flop
+  }]
+}
+
+set removed {}
+set waiting $new_flops
+while {[llength $waiting]} {
+  set best {}
+  foreach inst $waiting {
+    set limit [dict get $limits [lindex [dict get $clocks $inst] 0]]
+    set seen {}
+    foreach flop [concat [lmap other $new_flops { if {$other ni $waiting && [dict get $clocks $other] eq [dict get $clocks $inst]} { set other } else continue }] \
+                    [dict get $candidates $inst]] {
+      set chain [dict get $chain_of $flop]
+      if {[dict exists $seen $chain] || [dict get $lengths $chain] >= $limit} continue
+      dict set seen $chain 1
+      set gap [distance $inst $flop]
+      if {![llength $best] || $gap < [lindex $best 0]} { set best [list $gap $inst $flop] }
+    }
+  }
+  if {![llength $best]} { utl::error ECO 304 "[llength $waiting] new flops find no chain of their domain with room" }
+  lassign $best - inst previous
+  set waiting [lsearch -all -inline -not -exact $waiting $inst]
+
+  set chain [dict get $chain_of $previous]
+  set link [[$previous findITerm Q] getNet]
+  set q_net [[$inst findITerm Q] getNet]
+  # The next link's pin moves to the new flop. Cells that served the scan
+  # path alone are left without loads and go.
+  set successor [lindex [scan_link $link] 0]
+  set old_net [$successor getNet]
+  $successor disconnect
+  $successor connect $q_net
+  mark_net $old_net
+  set net $old_net
+  while {![llength [loads_of $net]] && [$net getFirstOutput] ne "NULL"} {
+    set cell [[$net getFirstOutput] getInst]
+    if {[$cell isDoNotTouch] || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$cell getMaster] getName]]} break
+    set net [[$cell findITerm A] getNet]
+    set dead [[output_iterm $cell] getNet]
+    foreach iterm [$dead getITerms] {
+      lappend removed [[$iterm getInst] getName]
+      if {[$iterm getInst] ne $cell} { odb::dbInst_destroy [$iterm getInst] }
+    }
+    odb::dbNet_destroy $dead
+    odb::dbInst_destroy $cell
+    mark_net $net
+  }
+  [$inst findITerm SCD] connect $link
+  mark_net $link
+  mark_net $q_net
+  dict set chain_of $inst $chain
+  dict incr lengths $chain
+  utl::info ECO 320 [format "%s: chain %d after %s, %.1f um away" [$inst getName] $chain [$previous getName] \
+    [microns [distance $inst $previous]]]
+
+  join_nearest $inst SCE port:scan_en 0 [nearest $inst $flops]
+}
+
+write_list [file rootname $block_output].removed $removed
+foreach chain [lsort -integer [dict keys $lengths]] {
+  utl::info ECO 321 [format "chain %2d: %5d flops, %5d in release 1.0" $chain [dict get $lengths $chain] \
+    [dict get $release_lengths $chain]]
+}
+
+save
