@@ -371,3 +371,119 @@ after.
        the ceiling of 210,000 against the measured count, and section 1 of
        the design specification gives the measured count of each unit.
      - make unit-cells, sign-off's size check.
+
+
+6 Findings of the review of ECO 1
+=================================
+
+The plan of ECO 1 (the prefetch accounting registers of release 1.1,
+eco/README.rst) was reviewed before its patch was written, with the
+requirements, the specification and the plan. Each case below was worked
+cycle by cycle, and the plan was changed before the RTL and the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R25
+     - A lookup hits the only clean slot, which holds an unreferenced
+       prefetch, in the cycle in which a demand miss takes that slot as
+       its victim. The hit was taken after the edge at which the victim
+       cleared the slot's flag, so it was lost, although the lookup is
+       answered from the slot without a new fetch.
+     - moderate
+     - The flag's clear at a victim commit is one cycle late. A reserved
+       slot can't be hit or installed in that cycle.
+     - The prefetch run: a lookup placed -1 to 6 cycles after the miss
+       that takes the slot counts a hit exactly when it is answered
+       without a new fetch. At offset 2 it reads the slot in the victim
+       cycle (seen once with a monitor outside the bench).
+   * - R26
+     - The plan stated that PREFETCH_LATE never exceeds PREFETCH_FETCHES.
+       The two are cleared by separate beats, so a prefetch in flight
+       across the clears gives LATE 1 and FETCHES 0.
+     - minor
+     - The statement is removed, and no check relies on it.
+     - The model checks each register against its own range, in every
+       run.
+   * - R27
+     - The port rule called a fetch a demand fetch when any earlier request
+       to its segment existed. A lookup answered long before, with the
+       segment later evicted as a clean victim that the ports don't show,
+       made the bench expect a demand fetch where the block counts a
+       prefetch.
+     - moderate
+     - The interface specification states the rule by the requests that
+       are still unanswered when the fetch appears, with a window widened
+       by the stalls that cmd_ready shows.
+     - The model's fetch rule; the prefetch run's request before the
+       fetch (counted nowhere) and its prefetch evicted unread and looked up
+       again (fetched twice, no hit); the ranges of the random runs.
+   * - R28
+     - The clear and read cases were written in internal cycles, and the
+       first sketch counted hits one cycle later than the existing six
+       counters, so a lookup just before a clear in port order was counted
+       after it.
+     - moderate
+     - Every new event is counted with the lag of the existing counters,
+       and the interface specification gives, for each register, which
+       reads see an event and which clears it survives, in cycles at the
+       ports.
+     - The prefetch run clears each register one and two cycles after
+       its event (kept, then lost), and PREFETCH_FETCHES at 7 to 10 cycles
+       after the offer.
+   * - R29
+     - The window at the installation, where a request counts as late or
+       as a hit, had no bound at the ports.
+     - minor
+     - The interface specification bounds it in core_clk cycles from the
+       fill trailer, and the bench allows either outcome only inside it.
+     - Interface specification, section 6.2: 7 or 8 cycles, measured
+       over 1,070 fills of the bench runs. The bench allows 6 to 9.
+   * - R30
+     - Copying the fan-in cones of every changed register back to
+       registers would copy most of stage 1: the configuration read data
+       enters the next state of the lane-0 stage-1 register, and a hit
+       taken from stage-1 logic brings the tag compares with it.
+     - serious
+     - The hit is taken from the map cache's stage-1 register with one
+       flop a lane, and the cones are cut at nets of the frozen database
+       that compute the same function.
+     - The ECO stage's cone report: 119 new and 18 changed registers,
+       1,548 gates copied, the other inputs cut at release nets proved
+       equal by an SMT solver; sign-off's equiv and rtl on the ECO.
+   * - R31
+     - Removing gates left without loads, and timing repair that resizes
+       and legalizes start cells, fail a frozen placement.
+     - serious
+     - Start cells are never resized or moved: repair works on new cells
+       and new buffers only. Removed cells are listed, with their reason,
+       in the frozen check's exceptions.
+     - Sign-off's frozen check on the ECO (placement kept, removed cells
+       listed) and its goal cells_moved at most 0.
+   * - R32
+     - About 120 new flops hung on neighbours' clock leaves would break
+       the kit's fanout limit of 8, and a leaf behind a lane's clock gate
+       would miss the edges at which the flags change.
+     - serious
+     - A new flop joins the nearest leaf net that has fewer than eight
+       loads and comes from the same root (the port, or the same clock
+       gate) as in the patched netlist, and the ECO stage fails where none
+       has room.
+     - The ECO's clock step, which takes only leaves with fewer than
+       eight loads; sign-off's electrical and clocks checks on the ECO.
+   * - R33
+     - The new flops leave synthesis as plain flops, which the ECO did not
+       swap to scan flops.
+     - minor
+     - The ECO stage swaps them with the table of the floorplan's scan
+       swap and stitches each into a core_clk chain beside a near flop.
+       The chains then hold 953 to 962 flops, where release 1.0 had 950
+       to 953, and the longest shift grows by 9 cycles.
+     - The ECO's scan step (every new flop in a chain) and the scan
+       shift simulation of the ECO's database.
