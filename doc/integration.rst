@@ -409,3 +409,28 @@ SDC          clocks defined and propagated in each written file
 PHY view     every lane inside its window at both corners
 lane reports the limits of the reports themselves
 ============ ==========================================================================
+
+
+8 Release 1.1
+=============
+
+Release 1.1 adds three configuration registers for the controller's
+firmware, which reads them to judge prefetching and set the prefetch depth
+in CONTROL (interface specification, sections 6.2 and 7). Ports, pins and
+the outline do not change.
+
+===== ================= ====== ==============================================
+Addr  Name              Access Counts
+===== ================= ====== ==============================================
+0x09  PREFETCH_FETCHES  rc16   fetches issued by prefetch entries
+0x0A  PREFETCH_LATE     rc16   prefetch entries whose first request came
+                               after the fetch
+0x0B  PREFETCH_HITS     rc16   prefetch installations read by a lookup
+===== ================= ====== ==============================================
+
+Addresses 0x09 to 0x0B answered with code 3 before release 1.1, and the
+first unknown address is now 0x0C. The firmware may read the three
+registers at any time and clear them by a write, as the other counters.
+The hand-off views of release 1.1 are not built yet, because its ECO stage
+has not produced a routed database (runs/11_eco1_first_trial.rst). Until
+then the views of section 7 are those of release 1.0.

@@ -46,6 +46,7 @@ tA    (9)      GDS                -0.08 (10)  -0.18       +0.10   103       0
 09    c210195  GDS, sign-off      +0.096 (7)  0.00        +0.060  40        0       2,257,346
 tB    (11)     global route                                       199
 10    7fd8923  GDS, SIGNOFF PASS  +0.112 (7)  0.00        +0.060  150       0       2,291,299
+11    c53a687  ECO 1, route open                                            1,688
 ====  =======  =================  ==========  ==========  ======  ========  ======  ===============
 
 (1) All of it in the write-back output window against wb_clk_out, which
@@ -78,6 +79,10 @@ runs/09_review_of_run_08.rst, not committed in that form.
 
 (11) As run 09 with the core_clk feeds 40 um out of the channel mouths,
 stopped after global routing.
+
+Run 11 is ECO 1 on run 10's final database (runs/11_eco1_first_trial.rst).
+Its DRC column is the detailed router's violations after 24 rounds on the
+changed nets; the stage stopped there.
 
 runs/signoff.csv is written by the sign-off command's --record run of run
 10 and holds the figures that later runs are compared with.

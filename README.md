@@ -14,7 +14,13 @@ source-synchronous port. It is one flat block, l2p_top, in IHP SG13G2 at
 from a clean clone of 4778a0a rebuilt every stage to the GDS, passed the
 whole sign-off run (30 checks, the record among them) and every own
 script, and `signoff run --release` on that database ended SIGNOFF PASS
-(runs/10_make_signoff_and_release.rst). `signoff/pending` is empty.
+(runs/10_make_signoff_and_release.rst).
+
+**Release 1.1 (ECO 1, prefetch accounting registers) is not signed off.**
+Its patch, bench and scripted ECO stage are in the repository, but the
+stage stops in the detailed route of the changed nets (run 11), so there
+is no routed database, GDS or sign-off run of 1.1. `signoff/pending`
+lists it (section "Release 1.1" below).
 
 The RTL was frozen at commit 7b0fd6c, and the outline is derived from its
 measured cell area (design specification, section 10.1). One change
@@ -101,6 +107,49 @@ database and are not kept in the repository (integration notes, section
 default label of the hand-off tables (flow/handoff.mk); it is tagged
 l2p-1.0.
 
+## Release 1.1
+
+Release 1.1 adds three rc16 registers as a functional ECO on the routed
+database of release 1.0 (eco/README.rst): PREFETCH_FETCHES (0x09),
+PREFETCH_LATE (0x0A) and PREFETCH_HITS (0x0B), specified in the interface
+specification, sections 6.2 and 7, and the design specification, section
+5.4. The plan was reviewed before the patch (design review, R25 to R33).
+The frozen sources are not edited: `make eco1-source` applies
+eco/l2p_eco1.patch to a copy, and `make eco1` runs the ECO stage on
+release 1.0's final database (flow/eco1.mk), with its own sign-off
+configuration, signoff/l2p_eco1.toml, and a second one for the kit's extra
+DRC rules, signoff/l2p_eco1_extra_drc.toml. `make signoff` now runs both
+levels, release 1.0 and the ECO, with the own scripts on each.
+
+The table gives what has been measured for 1.1 so far.
+
+| Target | Limit | Measured for 1.1 | Run, commit | State |
+|---|---|---|---|---|
+| Hit throughput, conflict-free hits | >= 4,000 / 1,000 cycles | 4,000 | sign-off bench on the patched copy, 7dd2a79 with 4d3e6f7's patch | met |
+| Hit latency | <= 8 cycles | 6 | the same | met |
+| Bench runs | 12 runs, < 40 s | 12 runs, 18 of 18 items, about 38 s of runs | the same | met |
+| Cells moved in the ECO | 0 | not measured | run 11 stopped before the final database | open |
+| Detailed routing violations | 0 | 1,688 after 24 rounds | run 11, c53a687 | open |
+| Every limit of release 1.0 | as for 1.0 | not measured | no sign-off run of 1.1 | open |
+
+Run 11 (runs/11_eco1_first_trial.rst) copied 1,548 gates for 119 new and
+18 changed registers, removed 154 cells, placed 2,381 new cells with every
+cell of release 1.0 locked, and joined the new flops to clock leaves with
+room and to the scan chains. Its detailed route ended with 1,688
+violations, packed where the new cells went. The cause is read as the
+placement of the new cells, which took no account of local density; the
+record lists the fixes for the next pass. Other weaknesses of 1.1 so far:
+
+- the chains hold 953 to 962 flops after the ECO (release 1.0: 950 to
+  953), since one chain took no new flop;
+- the cone step takes 34 minutes, most of it in the proofs of the cut
+  points;
+- the random and workload runs check the three registers only as ranges,
+  which are loose in the workload run; the directed cases of the prefetch
+  run are exact;
+- saturation of the three registers needs 65,535 prefetch fills and is
+  not run.
+
 ## Using it
 
 The project needs the machine's `signoff` command (the sign-off: only
@@ -112,7 +161,8 @@ step each one runs.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off function checks (lock, design, bench, mutants, coverage), the four-state check, the write-back queue bound, the flow at full size to GDS, the ECO stage's self-test, the early sign-off run, the floorplan check, sign-off's layout and timing checks on the routed layout, and the scan shift simulation, the equivalence proof and the clock, lane and utilization reports of the routed database, each with its self-test |
-| `make signoff` | every stage from synthesis to the GDS, the whole `signoff run`, then the scan shift simulation, the four-state check, the clock tree report, the lane reports at both corners and utilization on that database, one line each; runs outside CI |
+| `make signoff` | every stage from synthesis to the GDS, the whole `signoff run`, then the scan shift simulation, the four-state check, the clock tree report, the lane reports at both corners and utilization on that database, then the same for ECO 1 (the stage, `signoff run signoff/l2p_eco1.toml` and the own scripts on its database and the patched RTL), one line each; runs outside CI |
+| `make eco1`, `make eco1-source`, `make eco1-paths` | ECO 1 on release 1.0's final database, each step with its database under `build/eco1/layout/`; the patched copy of the sources; the ten worst setup and hold paths of the ECO against release 1.0 |
 | `make handoff` | the hand-off views from the final database: merged GDS, abstract LEF, Liberty at both corners with their readback, netlists, SPEF at maximum and minimum RC, SDC of both modes, the flash PHY view and the lane reports (integration notes, section 7); `make handoff-selftest` damages each input once |
 | `make place` | synthesis and the layout stages up to detailed placement, a DEF under `build/l2p/STAGE/` for each |
 | `make cts`, `make groute`, `make droute`, `make eco`, `make final` | the clock trees, global and detailed routing, the timing ECO of the routed layout at sign-off's parasitics, and the final reports with the GDS |
@@ -130,11 +180,13 @@ step each one runs.
 | `make model` | the protocol models (outside CI; needs the rumur package) |
 
 `build/` is created by the build. CI runs `.ci/run`, which calls `make ci`.
-On a clean clone of commit 98f8ff3 with an empty HOME, `.ci/run` passed 17
-steps and failed none in 34 min 10 s on 8 layout threads, over the 30
-minutes that CI aims at; its layout databases after global routing,
-detailed routing, the ECO and the final step had the same SHA-256 as run
-10's. `make handoff` is not part of CI; it ran on the release build.
+The function checks run beside the layout, and the own checks of the routed
+database beside sign-off's layout checks. On a clean clone of commit
+f9d82f4 with an empty HOME, `.ci/run` passed 17 steps and failed none in
+20 min 38 s on 8 layout threads (before: 34 min 10 s on 98f8ff3, with the
+steps one after the other). `make handoff` is not part of CI; it ran on
+the release build. The ECO stage needs the z3 SMT solver (Debian package
+z3) and runs outside CI.
 
 ## Documents
 
