@@ -75,10 +75,28 @@ is read as the placement: the cells went to the centroids of their pins,
 into the few free sites between locked cells of a region that was
 already at its routed utilization, with no regard for local density.
 
-A second route of the same database with 64 rounds allowed is recorded
-below.
+Two trials followed on the same databases, by hand and not committed.
 
-ROUTE64_RESULT
+- The same route with 64 rounds allowed, at 12 threads: the router
+  stopped itself after 46 rounds (24 min 29 s) with 464 violations left,
+  saying that the count fell too slowly to reach 0 and that the places
+  named need lower density or more padding.
+- The placement step spreads the new cells over 25 um bins, each filled
+  to 85% at most and given at most a fifth of the cell area that release
+  1.0 placed in it. With that fifth lowered to 0.12, and with 0.10 and
+  70%, it found no bin within 1 mm with room for the first bit of
+  PREFETCH_FETCHES (ECO-0202): the region of the configuration unit has
+  no room to spare.
+
+So the room near the cones is short, and the next pass must either bring
+fewer cells or let them go farther, with longer wires and their timing.
+
+========================== ==================== =====================
+Trial                      Rounds               Violations left
+========================== ==================== =====================
+run 11, stage as committed 24                   1,688
+same database, 12 threads  46 (router stopped)  464
+========================== ==================== =====================
 
 What comes next
 ---------------
