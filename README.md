@@ -136,7 +136,8 @@ Run 11 (runs/11_eco1_first_trial.rst) copied 1,548 gates for 119 new and
 18 changed registers, removed 154 cells, placed 2,381 new cells with every
 cell of release 1.0 locked, and joined the new flops to clock leaves with
 room and to the scan chains. Its detailed route ended with 1,688
-violations, packed where the new cells went. The cause is read as the
+violations, packed where the new cells went, and 464 were left after 46
+rounds in a trial, where the router stopped and asked for lower density. The cause is read as the
 placement of the new cells, which took no account of local density; the
 record lists the fixes for the next pass. Other weaknesses of 1.1 so far:
 
