@@ -196,11 +196,13 @@ ECO1_REMOVED  = $(ECO1_LAYOUT)/1_cones.removed $(ECO1_LAYOUT)/3_clock_scan.remov
 
 .PHONY: eco1-except eco1-except-check
 eco1-except: $(ECO1_LAYOUT)/7_fill.odb
-	python3 flow/eco1/frozen_except.py --config $(ECO1_CONFIG) --cones $(ECO1)/cones/cones.txt $(ECO1_REMOVED)
+	python3 flow/eco1/frozen_except.py --config $(ECO1_CONFIG) --cones $(ECO1)/cones/cones.txt \
+	  --clock $(ECO1_LAYOUT)/3_clock_scan.clock $(ECO1_REMOVED)
 	signoff validate $(ECO1_CONFIG)
 
 eco1-except-check: $(ECO1_LAYOUT)/7_fill.odb
-	python3 flow/eco1/frozen_except.py --check --config $(ECO1_CONFIG) --cones $(ECO1)/cones/cones.txt $(ECO1_REMOVED)
+	python3 flow/eco1/frozen_except.py --check --config $(ECO1_CONFIG) --cones $(ECO1)/cones/cones.txt \
+	  --clock $(ECO1_LAYOUT)/3_clock_scan.clock $(ECO1_REMOVED)
 
 # ----------------------------------------------------------------------------
 # Equivalence of the ECO's netlist and the patched synthesis

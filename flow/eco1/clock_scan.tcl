@@ -74,6 +74,59 @@ proc join_nearest {inst pin root parity order} {
   utl::error ECO 301 "[$inst getName]: no $pin net of root $root with room for another load"
 }
 
+# A new flop takes a leaf net with room within 50 um. Where every leaf near
+# it is full, it gets a leaf buffer of its own, the twin of the nearest
+# flop's leaf driver on the same parent net, since a leaf 200 um away broke
+# the clock slew limit at the typical corner.
+set leaf_reach [expr {50 * $dbu}]
+set new_leaves {}
+set clock_cells {}
+
+proc clock_leaf {inst root parity order} {
+  global fanout leaf_reach new_leaves clock_cells
+  set block [ord::get_db_block]
+  set target [$inst findITerm CLK]
+  foreach flop $order {
+    if {[distance $inst $flop] > $leaf_reach} break
+    set net [[$flop findITerm CLK] getNet]
+    if {$net eq "NULL" || [llength [loads_of $net]] >= $fanout} continue
+    if {[tree_root [$flop findITerm CLK]] ne [list $root $parity]} continue
+    $target connect $net
+    mark_net $net
+    return $flop
+  }
+  foreach leaf $new_leaves {
+    lassign $leaf buffer key
+    if {$key ne [list $root $parity] || [distance $inst $buffer] > $leaf_reach} continue
+    set net [[output_iterm $buffer] getNet]
+    if {[llength [loads_of $net]] >= $fanout} continue
+    $target connect $net
+    mark_net $net
+    return $buffer
+  }
+  foreach flop $order {
+    if {[tree_root [$flop findITerm CLK]] ne [list $root $parity]} continue
+    set driver [[[$flop findITerm CLK] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set parent [[[$driver getInst] findITerm A] getNet]
+    if {[llength [loads_of $parent]] >= $fanout} continue
+    set name "eco1_clock_[llength $clock_cells]"
+    set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [output_iterm $buffer] connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    $target connect $net
+    lappend clock_cells $name
+    lappend new_leaves [list $buffer [list $root $parity]]
+    mark_cell $buffer
+    return $flop
+  }
+  utl::error ECO 301 "[$inst getName]: no clock leaf of root $root near it, nor a parent with room"
+}
+
 # ----------------------------------------------------------------------------
 # Clock and reset
 # ----------------------------------------------------------------------------
@@ -85,7 +138,7 @@ foreach line $cone_lines {
   set inst [$block findInst $name]
   set order [nearest $inst $flops]
   if {$kind eq "clock"} {
-    set flop [join_nearest $inst CLK $root $parity $order]
+    set flop [clock_leaf $inst $root $parity $order]
     dict set neighbour $inst $flop
     utl::info ECO 310 [format "%s: clock from %s, %.1f um away" $name [[[$inst findITerm CLK] getNet] getName] \
       [microns [distance $inst $flop]]]
@@ -96,6 +149,21 @@ foreach line $cone_lines {
 foreach inst $new_flops {
   if {![dict exists $neighbour $inst]} { utl::error ECO 302 "[$inst getName] has no clock" }
 }
+
+# New leaf buffers are legalized with every other cell locked
+if {[llength $clock_cells]} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getName] in $clock_cells || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  check_placement
+}
+utl::info ECO 311 "[llength $clock_cells] leaf buffers added"
+write_list [file rootname $block_output].clock $clock_cells
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -173,12 +241,17 @@ set lengths $release_lengths
 # room, the one closest to a flop of that chain, of its domain and edge,
 # goes in after that flop. A synchronizer's first stage is never followed,
 # since it must feed its second stage alone.
+# The last flop of a chain reaches its scan_out port through buffers that
+# repair may have put there, so no new flop follows it
+set chain_ends {}
+dict for {chain members} $chains { dict set chain_ends [lindex $members end] 1 }
+
 set candidates {}
 foreach inst $new_flops {
   set clock [domain $inst]
   dict set clocks $inst $clock
   dict set candidates $inst [lmap flop [nearest $inst [dict keys $chain_of]] {
-    if {[string match *.meta* [$flop getName]] || [domain $flop] ne $clock} continue
+    if {[string match *.meta* [$flop getName]] || [dict exists $chain_ends $flop] || [domain $flop] ne $clock} continue
     set flop
   }]
 }

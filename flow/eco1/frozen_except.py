@@ -39,12 +39,14 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--cones", required=True)
     parser.add_argument("--check", action="store_true", help="fail if the configuration is out of date")
+    parser.add_argument("--clock", action="append", default=[], help="list of leaf buffers that the ECO adds")
     parser.add_argument("removed", nargs="+")
     arguments = parser.parse_args()
 
     removed = read_names(arguments.removed)
     with open(arguments.cones) as handle:
         flops = sorted(line.split()[1] for line in handle if line.startswith("register "))
+    flops += read_names(arguments.clock)
     text = open(arguments.config).read()
     pattern = re.compile(re.escape(BEGIN) + ".*?" + re.escape(END), re.S)
     if not pattern.search(text):
