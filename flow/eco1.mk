@@ -77,10 +77,13 @@ eco1-cones: $(ECO1)/cones/cones.txt
 ECO1_COMPARE = python3 flow/eco1/cones.py $(addprefix --liberty ,$(ECO1_LIBERTY)) \
   --hold scan_en=0 --inserted 'scan_out*'
 
+# Proofs of the cut points side by side
+ECO1_PROOF_JOBS ?= 8
+
 $(ECO1)/cones/cones.txt: $(call eco1_release,$(RESULTS)/6_final.v) \
   $(call eco1_stamp,$(ECO1)/synth/l2p_top.v flow/eco1/cones.py)
 	mkdir -p $(dir $@)
-	$(ECO1_COMPARE) --release $(RESULTS)/6_final.v --patched $(ECO1)/synth/l2p_top.v \
+	$(ECO1_COMPARE) --jobs $(ECO1_PROOF_JOBS) --release $(RESULTS)/6_final.v --patched $(ECO1)/synth/l2p_top.v \
 	  --cones $@.tmp --report $(ECO1)/cones/report.txt | grep -v "^new "
 	mv $@.tmp.nets $(ECO1)/cones/nets.txt
 	mv $@.tmp $@

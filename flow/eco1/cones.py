@@ -3,6 +3,7 @@
 # cones.py : changed registers of a patch and their cones
 # ============================================================================
 import argparse
+import concurrent.futures
 import fnmatch
 import hashlib
 import random
@@ -465,6 +466,7 @@ def main():
     parser.add_argument("--inserted", action="append", default=[], help="output ports that the layout adds")
     parser.add_argument("--cones", help="cone list to write")
     parser.add_argument("--report", help="summary to write")
+    parser.add_argument("--jobs", type=int, default=1, help="proofs run side by side")
     parser.add_argument("--compare", action="store_true",
                         help="only compare the two netlists: the release netlist is then the ECO's")
     arguments = parser.parse_args()
@@ -544,11 +546,16 @@ def main():
     behind_changes = set()
 
     proofs = {}
+    pool = concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.jobs))
 
-    def proved(pairs, replaced=None):
-        """The SMT solver's proof that every pair of a patched net and a
-        release net agrees, or is complementary where marked, with the
-        release net replaced by a patched one if given."""
+    def solve(query):
+        result = subprocess.run(["z3", "-T:30", "-in", "-smt2"], input=query, capture_output=True, text=True)
+        return result.stdout.strip() == "unsat"
+
+    def start(pairs, replaced=None):
+        """The SMT solver's proof, started in the background, that every pair
+        of a patched net and a release net agrees, or is complementary where
+        marked, with the release net replaced by a patched one if given."""
         key = (tuple(pairs), replaced)
         if key not in proofs:
             lines = []
@@ -563,15 +570,35 @@ def main():
                 differences.append(f"({'=' if inverted else 'xor'} {left} {right})")
             declarations = [f"(declare-const {name} Bool)" for name in inputs.values()]
             query = "\n".join(declarations + lines + [f"(assert (or false {' '.join(differences)}))", "(check-sat)"])
-            result = subprocess.run(["z3", "-T:30", "-in", "-smt2"], input=query, capture_output=True, text=True)
-            proofs[key] = result.stdout.strip() == "unsat"
+            proofs[key] = pool.submit(solve, query)
         return proofs[key]
 
-    def reuse(net, value):
+    def proved(pairs, replaced=None):
+        """The result of that proof. A proof that the solver does not finish
+        in its time is not proved."""
+        return start(pairs, replaced).result()
+
+    def candidates_of(net, value):
         inverted = value != patched.value(net)
-        for name, pin, release_net in reusable.get(value, []):
-            if release_net in behind_changes:
-                continue
+        return [(name, pin, release_net, inverted) for name, pin, release_net in reusable.get(value, [])
+                if release_net not in behind_changes]
+
+    def prefetch(net):
+        """Proofs for a net that a cone may reuse, started before they are
+        needed, so that they run side by side. The choice between them stays
+        the order of the candidates, so it does not depend on their timing."""
+        if patched.source_of(net) is not None:
+            return
+        value = patched.value(net)
+        for wanted in (value, ~value & patched.mask):
+            for _, _, release_net, inverted in candidates_of(net, wanted):
+                start([(net, release_net, inverted)])
+
+    def reuse(net, value):
+        found = candidates_of(net, value)
+        for _, _, release_net, inverted in found:
+            start([(net, release_net, inverted)])
+        for name, pin, release_net, inverted in found:
             if proved([(net, release_net, inverted)]):
                 return name, pin
         return None
@@ -688,6 +715,9 @@ def main():
         cell_name, pins = patched.netlist.instances[name]
         gate_name = f"eco1_{len(gates)}"
         gates.append(gate_name)
+        for pin, nets in pins.items():
+            if pin not in cells[cell_name].outputs and nets[0] not in new_nets:
+                prefetch(nets[0])
         parts = []
         for pin, nets in pins.items():
             if pin in cells[cell_name].outputs:
@@ -724,6 +754,8 @@ def main():
             targets.append(("port", owner, net))
         else:
             targets.append((instance, pin, net))
+    for _, _, net in targets:
+        prefetch(net)
     for instance, pin, net in targets:
         lines.append(f"connect {instance} {pin} {{{reference(net)}}}")
 
@@ -756,6 +788,8 @@ def main():
 
     for key in removed_registers:
         lines.append(f"removed {release_registers[key]}")
+
+    pool.shutdown(wait=False, cancel_futures=True)
 
     with open(arguments.cones, "w") as handle:
         handle.write("\n".join(lines) + "\n")
