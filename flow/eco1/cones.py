@@ -535,9 +535,7 @@ def main():
     for net, (name, pin) in release.driver.items():
         if release.source_of(net) is not None:
             continue
-        same_value = reusable.setdefault(release.value(net), [])
-        if len(same_value) < 8:
-            same_value.append((name, pin, net))
+        reusable.setdefault(release.value(net), []).append((name, pin, net))
 
     # A net is reused only where the SMT solver proves the two cones equal:
     # cones that agreed on every random pattern still differed where a wide
@@ -579,9 +577,17 @@ def main():
         return start(pairs, replaced).result()
 
     def candidates_of(net, value):
+        """Up to eight release nets that may stand for a patched net. Where
+        more share its random values, as the nets of a wide AND that random
+        values seldom set do, those that read the same inputs come first,
+        where before the first eight in the netlist's order were taken."""
         inverted = value != patched.value(net)
-        return [(name, pin, release_net, inverted) for name, pin, release_net in reusable.get(value, [])
-                if release_net not in behind_changes]
+        found = [item for item in reusable.get(value, []) if item[2] not in behind_changes]
+        if len(found) > 8:
+            inputs = patched.support(net)
+            same = [item for item in found if release.support(item[2]) == inputs]
+            found = same + [item for item in found if release.support(item[2]) != inputs]
+        return [(name, pin, release_net, inverted) for name, pin, release_net in found[:8]]
 
     def prefetch(net):
         """Proofs for a net that a cone may reuse, started before they are
