@@ -102,6 +102,15 @@ $(ECO1)/flow.env: $(call eco1_stamp,flow/config.mk flow/route.mk flow/clock.mk)
 	echo 'export PLATFORM_DIR="$(PLATFORM_DIR)"' >> $@.tmp
 	mv $@.tmp $@
 
+# Rounds of detailed routing for the changed nets: the release's 24 left
+# violations in run 12's trials, and 64 closed the route
+ECO1_ROUTE_ITERATIONS ?= 64
+
+# Setup margin of the ECO's repair. The release's own margin of 0.15 ns
+# lies above the 0.112 ns that release 1.0 met at sign-off, so it asked
+# repair for slack on release paths that pass at sign-off.
+ECO1_SETUP_MARGIN ?= 0.02
+
 # eco1_step NAME, INPUT, SCRIPT, MORE_INPUTS: one step from the database
 # before it, which writes its own beside its lists and log
 define eco1_step
@@ -113,6 +122,7 @@ $(ECO1_LAYOUT)/$(1).odb: $(if $(filter $(ECO1_START),$(2)),$(call eco1_release,$
 	mkdir -p $(ECO1_LAYOUT)
 	rm -f $$@ $(ECO1_LAYOUT)/$(1)_drc.rpt
 	. ./$(ECO1)/flow.env && ECO1_INPUT=$(2) ECO1_OUTPUT=$$@ ECO1_CONES=$(ECO1)/cones/cones.txt \
+	  ECO1_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS) ECO1_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) \
 	  $$(call layout_script,flow/eco1/$(3).tcl) > $(ECO1_LAYOUT)/$(1).log 2>&1 \
 	  || { grep -h "ERROR" $(ECO1_LAYOUT)/$(1).log; tail -n 5 $(ECO1_LAYOUT)/$(1).log; rm -f $$@; exit 1; }
 	grep -h "ECO-0[0-9]*[0-9]\] " $(ECO1_LAYOUT)/$(1).log | cut -c1-160 | tail -n 24

@@ -12,8 +12,7 @@ foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 set violations [check_antennas]
 for {set round 0} {$round < $::env(L2P_ECO_ANTENNA_ROUNDS) && $violations} {incr round} {
   repair_antennas
-  detailed_route -output_drc [file rootname $block_output]_drc.rpt \
-    -droute_end_iter $::env(L2P_ECO_ROUTE_ITERATIONS) -verbose 1
+  route_details [file rootname $block_output]_drc.rpt
   set violations [check_antennas]
 }
 set markers [route_violations [file rootname $block_output]_drc.rpt]

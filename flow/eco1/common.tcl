@@ -73,6 +73,19 @@ proc route_violations {report} {
   return $count
 }
 
+# Detailed routing of what changed. A call that ends with violations left
+# is followed by up to two more, each going on from the wires of the last,
+# as the router's own message advises.
+proc route_details {report} {
+  for {set call 1} {$call <= 3} {incr call} {
+    detailed_route -output_drc $report -droute_end_iter $::env(ECO1_ROUTE_ITERATIONS) -verbose 1
+    set markers [route_violations $report]
+    utl::info ECO 404 "detailed route call $call ends with $markers violations"
+    if {!$markers} break
+  }
+  return $markers
+}
+
 # Libraries of both corners, for the steps that time the layout
 proc load_corners {} {
   set platform $::env(PLATFORM_DIR)

@@ -72,74 +72,20 @@ foreach inst $new_insts {
 # ----------------------------------------------------------------------------
 # Spreading
 # ----------------------------------------------------------------------------
-# A cone gathers round a few registers, and packed into the free sites there
-# its wires need several times the tracks that the area has. The new cells
-# are spread over bins of 25 um, each taking the nearest bin with room. A
-# bin is filled to 85% at most, and gains at most a fifth of the cell area
-# that release 1.0 placed in it: the placer left room where the wires are
-# dense, such as along the pin edges of the SRAMs, and that room stays.
+# At their centroids the cones' cells crowd round a few registers, into the
+# free sites of a region whose wires were already dense, and run 11's
+# detailed route did not close there. The global placer spreads them from
+# those places, every other cell fixed, to a target density of 0.6 of the
+# room that the fixed cells leave in each bin, with cells swollen where the
+# routes are crowded. In run 12's trials this routed clean in 36 of the
+# router's iterations; without the swelling 0.6 needed 32 to 67, 0.8 with
+# it 52, and 0.5 without it stopped with 25 violations. Keeping the cells
+# behind late release nets in regions beside their drivers made the marks'
+# wires cross the channels between the SRAM rows, and 45 violations were
+# left.
 remove_fillers
-set bin_size [expr {25 * $dbu}]
-set fill_limit 0.85
-set new_limit 0.20
-set bin_area [expr {double($bin_size) * $bin_size}]
-proc bin_get {bins bin} {
-  expr {[dict exists $bins $bin] ? [dict get $bins $bin] : 0.0}
-}
-set used {}
-foreach inst [$block getInsts] {
-  if {[dict exists $is_new $inst] || [$inst getPlacementStatus] eq "NONE"} continue
-  set box [$inst getBBox]
-  for {set x [expr {[$box xMin] / $bin_size}]} {$x <= ([$box xMax] - 1) / $bin_size} {incr x} {
-    for {set y [expr {[$box yMin] / $bin_size}]} {$y <= ([$box yMax] - 1) / $bin_size} {incr y} {
-      set width [expr {min([$box xMax], ($x + 1) * $bin_size) - max([$box xMin], $x * $bin_size)}]
-      set height [expr {min([$box yMax], ($y + 1) * $bin_size) - max([$box yMin], $y * $bin_size)}]
-      dict set used "$x $y" [expr {[bin_get $used "$x $y"] + double($width) * $height}]
-    }
-  }
-}
-set added {}
-set bins_x [expr {[$core xMax] / $bin_size}]
-set bins_y [expr {[$core yMax] / $bin_size}]
-proc bin_room {bin area} {
-  global used added bin_area fill_limit new_limit
-  set old [bin_get $used $bin]
-  set new [bin_get $added $bin]
-  expr {$old + $new + $area <= $fill_limit * $bin_area && $new + $area <= $new_limit * $old}
-}
 foreach inst $new_insts {
   if {![dict exists $places $inst]} continue
-  lassign [dict get $places $inst] x y
-  set area [expr {double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
-  set home_x [expr {$x / $bin_size}]
-  set home_y [expr {$y / $bin_size}]
-  set found ""
-  for {set ring 0} {$ring < 40 && $found eq ""} {incr ring} {
-    set best ""
-    for {set bx [expr {$home_x - $ring}]} {$bx <= $home_x + $ring} {incr bx} {
-      for {set by [expr {$home_y - $ring}]} {$by <= $home_y + $ring} {incr by} {
-        if {max(abs($bx - $home_x), abs($by - $home_y)) != $ring} continue
-        if {$bx < 0 || $by < 0 || $bx > $bins_x || $by > $bins_y || ![bin_room "$bx $by" $area]} continue
-        set gap [expr {abs($bx - $home_x) + abs($by - $home_y)}]
-        if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $bx $by] }
-      }
-    }
-    if {$best ne ""} { set found [lrange $best 1 2] }
-  }
-  if {$found eq ""} { utl::error ECO 202 "no bin within 1 mm has room for [$inst getName]" }
-  lassign $found bx by
-  dict set added "$bx $by" [expr {[bin_get $added "$bx $by"] + $area}]
-  if {$bx != $home_x || $by != $home_y} {
-    dict set places $inst [list [expr {$bx * $bin_size + $bin_size / 2}] [expr {$by * $bin_size + $bin_size / 2}]]
-  }
-}
-
-set unplaced 0
-foreach inst $new_insts {
-  if {![dict exists $places $inst]} {
-    incr unplaced
-    continue
-  }
   lassign [dict get $places $inst] x y
   set master [$inst getMaster]
   set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
@@ -147,13 +93,9 @@ foreach inst $new_insts {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
+set unplaced [llength [lmap inst $new_insts { if {[dict exists $places $inst]} continue; set inst }]]
 if {$unplaced} { utl::error ECO 201 "$unplaced new cells connect to nothing placed" }
 
-# ----------------------------------------------------------------------------
-# Legalization
-# ----------------------------------------------------------------------------
-# The fill cells left above, and come back after routing. Every other cell
-# is locked, so that only new cells move.
 set held {}
 foreach inst [$block getInsts] {
   if {[dict exists $is_new $inst]} continue
@@ -162,6 +104,25 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.2
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.05
+
+# The buffers and inverters at release nets stay where the start places put
+# them, at the net's pin nearest their loads, so that the long wires are new
+# nets, which repair may buffer, and not release nets
+set taps [lmap inst $new_insts { if {[regexp {^eco1_(tap|inv)_} [$inst getName]]} { set inst } else continue }]
+foreach inst $taps { $inst setPlacementStatus LOCKED }
+global_placement -skip_initial_place -routability_driven -density 0.6
+foreach inst $taps { $inst setPlacementStatus PLACED }
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+# The fill cells left above, and come back after routing. Every other cell
+# stays locked, so that only new cells move.
 detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement

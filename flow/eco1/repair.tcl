@@ -122,15 +122,14 @@ proc eco_round {folder repairs} {
   utl::info ECO 502 "$changed cells new, resized or moved; [dict size $nets] nets routed again"
 
   global_route -end_incremental
-  detailed_route -output_drc $folder/5_repair_drc.rpt -droute_end_iter $::env(L2P_ECO_ROUTE_ITERATIONS) -verbose 1
-  set markers [route_violations $folder/5_repair_drc.rpt]
+  set markers [route_details $folder/5_repair_drc.rpt]
   if {$markers} { utl::error ECO 507 "detailed routing ends with $markers violations" }
   read_extracted $folder
 }
 
 set_opt_config -area_per_period 20
 set functional [list \
-  [list -setup -setup_margin $::env(L2P_ECO_SETUP_MARGIN) -repair_tns 100] \
+  [list -setup -setup_margin $::env(ECO1_SETUP_MARGIN) -repair_tns 100] \
   [list -hold -hold_margin $::env(L2P_ECO_HOLD_MARGIN)]]
 # The margins keep the limits of slew and load met once the repaired nets
 # are routed; a round that still leaves one over calls for another

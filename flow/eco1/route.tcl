@@ -29,15 +29,13 @@ global_route -end_incremental -verbose
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-detailed_route -output_drc [file rootname $block_output]_drc.rpt \
-  -droute_end_iter $::env(L2P_ECO_ROUTE_ITERATIONS) -verbose 1
+set markers [route_details [file rootname $block_output]_drc.rpt]
 
 set unrouted 0
 foreach net $nets {
   if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unrouted }
 }
 if {$unrouted} { utl::error ECO 402 "$unrouted nets have no wires after detailed routing" }
-set markers [route_violations [file rootname $block_output]_drc.rpt]
 if {$markers} { utl::error ECO 403 "detailed routing ends with $markers violations" }
 
 set changed_nets {}
