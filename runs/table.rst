@@ -47,6 +47,7 @@ tA    (9)      GDS                -0.08 (10)  -0.18       +0.10   103       0
 tB    (11)     global route                                       199
 10    7fd8923  GDS, SIGNOFF PASS  +0.112 (7)  0.00        +0.060  150       0       2,291,299
 11    c53a687  ECO 1, route open                                            1,688
+12    f9f3752  ECO 1 repair (12)  -12.32      -534.72     +0.04             0
 ====  =======  =================  ==========  ==========  ======  ========  ======  ===============
 
 (1) All of it in the write-back output window against wb_clk_out, which
@@ -79,6 +80,9 @@ runs/09_review_of_run_08.rst, not committed in that form.
 
 (11) As run 09 with the core_clk feeds 40 um out of the channel mouths,
 stopped after global routing.
+
+(12) The routed ECO before repair, whose first round of repair then left
+6 router violations (runs/12_eco1_placement_and_repair.rst).
 
 Run 11 is ECO 1 on run 10's final database (runs/11_eco1_first_trial.rst).
 Its DRC column is the detailed router's violations after 24 rounds on the

@@ -17,10 +17,10 @@ script, and `signoff run --release` on that database ended SIGNOFF PASS
 (runs/10_make_signoff_and_release.rst).
 
 **Release 1.1 (ECO 1, prefetch accounting registers) is not signed off.**
-Its patch, bench and scripted ECO stage are in the repository, but the
-stage stops in the detailed route of the changed nets (run 11), so there
-is no routed database, GDS or sign-off run of 1.1. `signoff/pending`
-lists it (section "Release 1.1" below).
+Its patch, bench and scripted ECO stage are in the repository. The
+detailed route of the changed nets now closes, but timing repair does not
+(run 12), so there is no final database, GDS or sign-off run of 1.1.
+`signoff/pending` lists it (section "Release 1.1" below).
 
 The RTL was frozen at commit 7b0fd6c, and the outline is derived from its
 measured cell area (design specification, section 10.1). One change
@@ -125,26 +125,44 @@ The table gives what has been measured for 1.1 so far.
 
 | Target | Limit | Measured for 1.1 | Run, commit | State |
 |---|---|---|---|---|
-| Hit throughput, conflict-free hits | >= 4,000 / 1,000 cycles | 4,000 | sign-off bench on the patched copy, 7dd2a79 with 4d3e6f7's patch | met |
+| Hit throughput, conflict-free hits | >= 4,000 / 1,000 cycles | 4,000 | sign-off bench on the patched copy, run 12, 469f741's patch | met |
 | Hit latency | <= 8 cycles | 6 | the same | met |
-| Bench runs | 12 runs, < 40 s | 12 runs, 18 of 18 items, about 38 s of runs | the same | met |
-| Cells moved in the ECO | 0 | not measured | run 11 stopped before the final database | open |
-| Detailed routing violations | 0 | 1,688 after 24 rounds | run 11, c53a687 | open |
+| Bench runs | 12 runs, < 40 s | 12 runs, 18 of 18 items, 42 s of runs (about 38 s with 4d3e6f7's patch) | the same | open |
+| Mutants, coverage | sign-off's items | 2 of 2 and 3 of 3 items passed; 5 survivors, one in the ECO's logic | the same | see below |
+| Cells moved in the ECO | 0 | not measured | no final database of 1.1 | open |
+| Detailed routing violations | 0 | 0 after placement and route, 6 after the first round of repair | run 12, f9f3752 | open |
+| Setup slack, slow corner | >= 0 | -12.32 ns routed before repair; -3.44 ns after the slew and load repair | run 12, f9f3752 | open |
 | Every limit of release 1.0 | as for 1.0 | not measured | no sign-off run of 1.1 | open |
 
-Run 11 (runs/11_eco1_first_trial.rst) copied 1,548 gates for 119 new and
-18 changed registers, removed 154 cells, placed 2,381 new cells with every
-cell of release 1.0 locked, and joined the new flops to clock leaves with
-room and to the scan chains. Its detailed route ended with 1,688
-violations, packed where the new cells went, and 464 were left after 46
-rounds in a trial, where the router stopped and asked for lower density. The cause is read as the
-placement of the new cells, which took no account of local density; the
-record lists the fixes for the next pass. Other weaknesses of 1.1 so far:
+Run 11 (runs/11_eco1_first_trial.rst) placed the new cells near their
+centroids, and the detailed route ended with 1,688 violations. Run 12
+(runs/12_eco1_placement_and_repair.rst) spreads them with the global
+placer, every release cell locked, and the route of the changed nets is
+clean. Timing is not: before repair the worst path misses by 12.32 ns, on
+a buffer at a release net that drives 35 loads, and after the slew and
+load repair the slot marks, the three counters, the changed bits of lane
+0's stage-1 register and 137 release output ports still miss, by up to
+3.44 ns. The first round of timing repair adds 2,831 buffers, and their
+route ends with 6 violations, where the stage stops. The record reads the
+causes from the paths: the changed stage-1 bits are mended behind a
+release net that arrives about 9.5 ns after the edge, the marks' set reads
+the install enables of the tag slots in the other logic band, and the
+release outputs that miss were not traced. Other weaknesses of 1.1 so far:
 
-- the chains hold 953 to 962 flops after the ECO (release 1.0: 950 to
-  953), since one chain took no new flop;
-- the cone step takes 34 minutes, most of it in the proofs of the cut
-  points;
+- the chains hold 955 to 962 flops after the ECO (release 1.0: 950 to
+  953);
+- the frozen table's exception list (signoff/l2p_eco1.toml) is still run
+  11's, written from that run's removed cells and new flops, and is not
+  checked against run 12's;
+- the cone step takes about 15 to 18 minutes with its proofs eight side by
+  side (34 minutes in run 11);
+- sign-off's mutant check on the patched copy passes its items, but one
+  survivor lies in the ECO's own logic: lane 0's read-valid of the hit
+  count (s1_read_valid[0]) inverted is not caught by the bench; it needs a
+  better test, which is not written yet. The other four survivors lie in
+  logic of release 1.0;
+- the bench's 12 runs took 42 s on the patched copy in run 12, over the
+  aim of 40 s;
 - the random and workload runs check the three registers only as ranges,
   which are loose in the workload run; the directed cases of the prefetch
   run are exact;
