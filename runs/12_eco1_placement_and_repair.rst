@@ -29,9 +29,15 @@ bench,mutants,coverage` on the patched copy passed 18 of 18 bench items
 (4,000 lookups per 1,000 cycles, hit latency 6), 3 of 3 coverage items and
 2 of 2 mutant items (runs/12_signoff_function_excerpt.txt). The bench's
 runs took 42 s, over the aim of 40 s (about 38 s with run 11's patch). Of
-the five surviving mutants, one lies in the ECO's logic: lane 0's
-read-valid of the hit count inverted; the bench needs a test that catches
-it.
+the five surviving mutants, one lay in the ECO's logic: lane 0's
+read-valid of the hit count inverted, which counts a lane-0 hit one cycle
+late. The prefetch run's hit-and-clear case then ran on lane 2 only; it
+now runs on lanes 2 and 0 (patch of a107abb). The mutant, made by hand in
+a copy, fails the prefetch run with 2 errors, and a second run of
+`--only bench,mutants` passed 18 of 18 bench items and 2 of 2 mutant
+items, with the four survivors in release 1.0's logic left and without
+the note of runs over 40 s. That patch changes only the bench, so the
+layout figures below hold for it.
 
 Cone step
 ---------
