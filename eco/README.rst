@@ -45,8 +45,10 @@ l2p_tag_array.sv    a prefetch mark on each of the 48 slots, the victim
                     clear one cycle late, the hit step of 0 to 4
 l2p_map_cache.sv    one flop a lane: the lane was loaded into the stage-1
                     register
-l2p_config.sv       three counters, their clear and read
-l2p_request_ctrl.sv wiring
+l2p_config.sv       three counters, their clear, and their access result
+                    apart from that of the other registers
+l2p_request_ctrl.sv wiring, and lane 0's counter read through 18
+                    multiplexer cells after the stage-1 selection
 l2p_top.sv          wiring
 l2p_ref_model.sv    the three counters with their windows at the ports
 l2p_tb_env.sv       range checks in every run, exact cases in the prefetch
@@ -59,6 +61,15 @@ The logic is fed from registers wherever it can be. The hits are taken from
 the map cache's stage-1 register one cycle after stage 1, so the late
 stage-1 commit reaches only four new flops, and the cones that the layout
 ECO copies stay small (design review, R30).
+
+A read of a counter enters lane 0 of the stage-1 register through a
+multiplexer cell for each of the 16 data bits and the two status bits,
+placed after the selection of the lane's fields. The selection's own
+logic, whose lookup terms arrive late in the cycle, is then the same
+function as in release 1.0, so that the layout ECO keeps it and adds only
+the multiplexers at the register, whose select and counter value come
+early. In run 12 the ECO copied that selection behind its late terms, and
+lane 0's changed bits missed setup by 3.2 ns after the first repair.
 
 2 Layout
 ========
