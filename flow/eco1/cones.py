@@ -467,6 +467,8 @@ def main():
     parser.add_argument("--cones", help="cone list to write")
     parser.add_argument("--report", help="summary to write")
     parser.add_argument("--jobs", type=int, default=1, help="proofs run side by side")
+    parser.add_argument("--proof-seconds", type=int, default=300,
+                        help="time that the solver has for one proof; one that it does not finish is not proved")
     parser.add_argument("--compare", action="store_true",
                         help="only compare the two netlists: the release netlist is then the ECO's")
     arguments = parser.parse_args()
@@ -547,7 +549,8 @@ def main():
     pool = concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.jobs))
 
     def solve(query):
-        result = subprocess.run(["z3", "-T:30", "-in", "-smt2"], input=query, capture_output=True, text=True)
+        result = subprocess.run(["z3", f"-T:{arguments.proof_seconds}", "-in", "-smt2"], input=query,
+                                capture_output=True, text=True)
         return result.stdout.strip() == "unsat"
 
     def start(pairs, replaced=None):
@@ -654,6 +657,10 @@ def main():
                 continue
             release.values.update(values)
             behind_changes.update(values)
+            # The replaced net keeps its driver, and with it the release's
+            # value, which a cone may read: the patched logic around a point
+            # of change often takes the old value as one of its inputs
+            behind_changes.discard(release_net)
             fixed.update(mended)
             substitutions.append((release.driver[release_net], net, len(mended)))
             break

@@ -117,8 +117,11 @@ foreach line $cone_lines {
 # Points of change
 # ----------------------------------------------------------------------------
 # The loads of a release gate move to the patched net, with the buffers and
-# diodes that repair and antenna repair gave them
+# diodes that repair and antenna repair gave them. The new cells that read
+# the old value, through a buffer of their own, stay on the old net.
 set replaced 0
+set added {}
+foreach name $new_cells { dict set added $name 1 }
 foreach line $cone_lines {
   if {[lindex $line 0] ne "replace"} continue
   lassign $line - name pin reference
@@ -127,7 +130,7 @@ foreach line $cone_lines {
   set old_net [[$inst findITerm $pin] getNet]
   set net [cone_net $reference]
   foreach iterm [$old_net getITerms] {
-    if {[$iterm getInst] eq $inst} continue
+    if {[$iterm getInst] eq $inst || [dict exists $added [[$iterm getInst] getName]]} continue
     $iterm disconnect
     $iterm connect $net
   }
@@ -139,6 +142,30 @@ foreach line $cone_lines {
   mark_net $net
   incr replaced
 }
+
+# ----------------------------------------------------------------------------
+# Buffers left alone on a release net
+# ----------------------------------------------------------------------------
+# Where the ECO took every other load of a release net, as at a register
+# whose data input now comes through a new multiplexer, the buffer at the
+# net would only add its delay: its loads go to the net itself.
+set merged 0
+foreach inst [$block getInsts] {
+  if {![string match eco1_tap_* [$inst getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  if {[llength [loads_of $input]] != 1 || [llength [$input getBTerms]]} continue
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  mark_net $input
+  incr merged
+}
+utl::info ECO 112 "$merged buffers at release nets that had no other load taken out"
 
 # ----------------------------------------------------------------------------
 # Removed registers
