@@ -77,13 +77,17 @@ eco1-cones: $(ECO1)/cones/cones.txt
 ECO1_COMPARE = python3 flow/eco1/cones.py $(addprefix --liberty ,$(ECO1_LIBERTY)) \
   --hold scan_en=0 --inserted 'scan_out*'
 
-# Proofs of the cut points side by side
-ECO1_PROOF_JOBS ?= 8
+# Proofs of the cut points side by side, and the solver's time for each.
+# The proof that lane 0's stage-1 selection equals the release's took 53 s
+# beside another cone step, so 30 s left a copy of that selection behind
+# its late terms in 7 of the 18 changed bits.
+ECO1_PROOF_JOBS    ?= 8
+ECO1_PROOF_SECONDS ?= 300
 
 $(ECO1)/cones/cones.txt: $(call eco1_release,$(RESULTS)/6_final.v) \
   $(call eco1_stamp,$(ECO1)/synth/l2p_top.v flow/eco1/cones.py)
 	mkdir -p $(dir $@)
-	$(ECO1_COMPARE) --jobs $(ECO1_PROOF_JOBS) --release $(RESULTS)/6_final.v --patched $(ECO1)/synth/l2p_top.v \
+	$(ECO1_COMPARE) --jobs $(ECO1_PROOF_JOBS) --proof-seconds $(ECO1_PROOF_SECONDS) --release $(RESULTS)/6_final.v --patched $(ECO1)/synth/l2p_top.v \
 	  --cones $@.tmp --report $(ECO1)/cones/report.txt | grep -v "^new "
 	mv $@.tmp.nets $(ECO1)/cones/nets.txt
 	mv $@.tmp $@
@@ -111,6 +115,15 @@ ECO1_ROUTE_ITERATIONS ?= 64
 # repair for slack on release paths that pass at sign-off.
 ECO1_SETUP_MARGIN ?= 0.02
 
+# Placement of the new cells (flow/eco1/place.tcl): a new register whose
+# cone reads a release net later than ECO1_LATE ns after the clock edge
+# stands by its late inputs, with the gates whose inputs come within
+# ECO1_LATE_WINDOW ns of its latest; the global placer spreads the rest to
+# a target density of ECO1_DENSITY
+ECO1_LATE        ?= 7.0
+ECO1_LATE_WINDOW ?= 0.8
+ECO1_DENSITY     ?= 0.8
+
 # eco1_step NAME, INPUT, SCRIPT, MORE_INPUTS: one step from the database
 # before it, which writes its own beside its lists and log
 define eco1_step
@@ -123,13 +136,14 @@ $(ECO1_LAYOUT)/$(1).odb: $(if $(filter $(ECO1_START),$(2)),$(call eco1_release,$
 	rm -f $$@ $(ECO1_LAYOUT)/$(1)_drc.rpt
 	. ./$(ECO1)/flow.env && ECO1_INPUT=$(2) ECO1_OUTPUT=$$@ ECO1_CONES=$(ECO1)/cones/cones.txt \
 	  ECO1_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS) ECO1_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) \
+	  ECO1_LATE=$(ECO1_LATE) ECO1_LATE_WINDOW=$(ECO1_LATE_WINDOW) ECO1_DENSITY=$(ECO1_DENSITY) \
 	  $$(call layout_script,flow/eco1/$(3).tcl) > $(ECO1_LAYOUT)/$(1).log 2>&1 \
 	  || { grep -h "ERROR" $(ECO1_LAYOUT)/$(1).log; tail -n 5 $(ECO1_LAYOUT)/$(1).log; rm -f $$@; exit 1; }
 	grep -h "ECO-0[0-9]*[0-9]\] " $(ECO1_LAYOUT)/$(1).log | cut -c1-160 | tail -n 24
 endef
 
 $(eval $(call eco1_step,1_cones,$(ECO1_START),cones,$(ECO1)/cones/cones.txt))
-$(eval $(call eco1_step,2_place,$(ECO1_LAYOUT)/1_cones.odb,place,))
+$(eval $(call eco1_step,2_place,$(ECO1_LAYOUT)/1_cones.odb,place,flow/layer_rc.tcl constraints/l2p_func.sdc))
 $(eval $(call eco1_step,3_clock_scan,$(ECO1_LAYOUT)/2_place.odb,clock_scan,$(ECO1)/cones/cones.txt))
 $(eval $(call eco1_step,4_route,$(ECO1_LAYOUT)/3_clock_scan.odb,route,))
 $(eval $(call eco1_step,5_repair,$(ECO1_LAYOUT)/4_route.odb,repair,flow/layer_rc.tcl flow/scale_spef.py $(FLOW_FILES)))

@@ -56,8 +56,8 @@ slack_report "layout before repair"
 # Repair
 # ----------------------------------------------------------------------------
 # Every cell that the ECO did not add is kept from repair, which then only
-# sizes the new cells and buffers nets. The release's own marks are put
-# back at the end.
+# sizes the new cells and buffers the nets that reach them. The release's
+# own marks are put back at the end.
 set kept {}
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} { dict set kept [$inst getName] 1 }
@@ -73,6 +73,23 @@ proc eco_round {folder repairs} {
     set name [$inst getName]
     dict set before $name [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     $inst setDoNotTouch [expr {![dict exists $is_new $name] || [dict exists $kept $name]}]
+  }
+
+  # Nets that reach no new cell are kept too, so that repair works on the
+  # ECO's paths only and buffers no release net
+  set kept_nets {}
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch] || [$net isSpecial]} continue
+    set reaches 0
+    foreach iterm [$net getITerms] {
+      if {[dict exists $is_new [[$iterm getInst] getName]]} {
+        set reaches 1
+        break
+      }
+    }
+    if {$reaches} continue
+    $net setDoNotTouch 1
+    lappend kept_nets $net
   }
 
   global_route -start_incremental
@@ -101,6 +118,7 @@ proc eco_round {folder repairs} {
   detailed_placement
   foreach inst $held { $inst setPlacementStatus PLACED }
   foreach inst [$block getInsts] { $inst setDoNotTouch [dict exists $kept [$inst getName]] }
+  foreach net $kept_nets { $net setDoNotTouch 0 }
 
   set changed 0
   set nets {}
