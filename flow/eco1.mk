@@ -123,6 +123,8 @@ ECO1_SETUP_MARGIN ?= 0.02
 ECO1_LATE        ?= 7.0
 ECO1_LATE_WINDOW ?= 0.8
 ECO1_DENSITY     ?= 0.8
+# Width of the soft blockages along the SRAMs' edges, in um
+ECO1_MACRO_BAND  ?= 100
 
 # eco1_step NAME, INPUT, SCRIPT, MORE_INPUTS: one step from the database
 # before it, which writes its own beside its lists and log
@@ -137,6 +139,7 @@ $(ECO1_LAYOUT)/$(1).odb: $(if $(filter $(ECO1_START),$(2)),$(call eco1_release,$
 	. ./$(ECO1)/flow.env && ECO1_INPUT=$(2) ECO1_OUTPUT=$$@ ECO1_CONES=$(ECO1)/cones/cones.txt \
 	  ECO1_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS) ECO1_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) \
 	  ECO1_LATE=$(ECO1_LATE) ECO1_LATE_WINDOW=$(ECO1_LATE_WINDOW) ECO1_DENSITY=$(ECO1_DENSITY) \
+	  ECO1_MACRO_BAND=$(ECO1_MACRO_BAND) \
 	  $$(call layout_script,flow/eco1/$(3).tcl) > $(ECO1_LAYOUT)/$(1).log 2>&1 \
 	  || { grep -h "ERROR" $(ECO1_LAYOUT)/$(1).log; tail -n 5 $(ECO1_LAYOUT)/$(1).log; rm -f $$@; exit 1; }
 	grep -h "ECO-0[0-9]*[0-9]\] " $(ECO1_LAYOUT)/$(1).log | cut -c1-160 | tail -n 24

@@ -381,10 +381,46 @@ set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.05
 
+# The global placer keeps out of soft blockages over the channels between
+# the SRAMs and along their long edges, where their pins are: there the
+# release's routes are densest. In this step's first trial the placer
+# filled the sparse rows under the SRAMs with 400 new cells, and the
+# detailed route of the changed nets did not close at the mouth of a
+# channel. The blockages go again before detailed placement.
+set band [expr {int($::env(ECO1_MACRO_BAND) * $dbu)}]
+set macros [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { $inst getBBox } else continue }]
+set blockages {}
+proc soft_blockage {x0 y0 x1 y1} {
+  global blockages
+  set core [[ord::get_db_block] getCoreArea]
+  set x0 [expr {max($x0, [$core xMin])}]
+  set y0 [expr {max($y0, [$core yMin])}]
+  set x1 [expr {min($x1, [$core xMax])}]
+  set y1 [expr {min($y1, [$core yMax])}]
+  if {$x1 <= $x0 || $y1 <= $y0} return
+  set blockage [odb::dbBlockage_create [ord::get_db_block] $x0 $y0 $x1 $y1]
+  $blockage setSoft
+  lappend blockages $blockage
+}
+foreach box $macros {
+  soft_blockage [$box xMin] [expr {[$box yMin] - $band}] [$box xMax] [$box yMin]
+  soft_blockage [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $band}]
+  foreach other $macros {
+    set gap [expr {[$other xMin] - [$box xMax]}]
+    set y0 [expr {max([$box yMin], [$other yMin])}]
+    set y1 [expr {min([$box yMax], [$other yMax])}]
+    if {$gap > 0 && $gap <= 3 * $band && $y1 > $y0} {
+      soft_blockage [$box xMax] [expr {$y0 - $band}] [$other xMin] [expr {$y1 + $band}]
+    }
+  }
+}
+utl::info ECO 215 "[llength $blockages] soft blockages along the SRAMs and over their channels"
+
 set standing [dict keys $fixed]
 foreach inst $standing { $inst setPlacementStatus LOCKED }
 global_placement -skip_initial_place -routability_driven -density $::env(ECO1_DENSITY)
 foreach inst $standing { $inst setPlacementStatus PLACED }
+foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
 
 # ----------------------------------------------------------------------------
 # Legalization
