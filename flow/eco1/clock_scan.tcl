@@ -205,8 +205,10 @@ if {$chained != [llength $flops]} {
   utl::error ECO 303 "[llength $flops] flops, but $chained of them in a chain"
 }
 
-# Each domain's chains keep their spread: none grows past the release's
-# longest, or the mean once the new flops are in
+# Each domain's chains stay balanced: with the new flops in, a domain of n
+# chains and T flops has T mod n chains of ceil(T/n) flops and the rest of
+# floor(T/n), as long as no chain of the release is longer; otherwise none
+# grows past the release's longest
 set release_lengths {}
 dict for {chain members} $chains { dict set release_lengths $chain [llength $members] }
 # A flop's clock domain and edge, through any clock gate
@@ -233,9 +235,29 @@ dict for {root chain_list} $domain_chains {
   foreach inst $new_flops {
     if {[lindex [domain $inst] 0] eq $root} { incr total }
   }
-  dict set limits $root [expr {max($longest, int(ceil(double($total) / [llength $chain_list])))}]
+  set count [llength $chain_list]
+  if {$longest <= ($total + $count - 1) / $count} {
+    dict set limits $root [list [expr {$total / $count}] [expr {$total % $count}] $chain_list]
+  } else {
+    dict set limits $root [list $longest 0 $chain_list]
+  }
 }
 set lengths $release_lengths
+
+# A chain has room below its domain's floor, and at the floor while fewer
+# than the remainder of its chains have gone past it
+proc has_room {chain limit} {
+  global lengths
+  lassign $limit floor extra chain_list
+  set length [dict get $lengths $chain]
+  if {$length < $floor} { return 1 }
+  if {$length > $floor} { return 0 }
+  set longer 0
+  foreach other $chain_list {
+    if {[dict get $lengths $other] > $floor} { incr longer }
+  }
+  expr {$longer < $extra}
+}
 
 # The new flops are taken pair by pair: of all new flops and chains with
 # room, the one closest to a flop of that chain, of its domain and edge,
@@ -266,7 +288,7 @@ while {[llength $waiting]} {
     foreach flop [concat [lmap other $new_flops { if {$other ni $waiting && [dict get $clocks $other] eq [dict get $clocks $inst]} { set other } else continue }] \
                     [dict get $candidates $inst]] {
       set chain [dict get $chain_of $flop]
-      if {[dict exists $seen $chain] || [dict get $lengths $chain] >= $limit} continue
+      if {[dict exists $seen $chain] || ![has_room $chain $limit]} continue
       dict set seen $chain 1
       set gap [distance $inst $flop]
       if {![llength $best] || $gap < [lindex $best 0]} { set best [list $gap $inst $flop] }
