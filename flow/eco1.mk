@@ -126,11 +126,27 @@ ECO1_DENSITY     ?= 0.8
 # Width of the soft blockages along the SRAMs' edges, in um
 ECO1_MACRO_BAND  ?= 100
 
+# Setup margin of the repair at the placement's parasitics, once the new
+# flops have their clock (flow/eco1/clock_scan.tcl). The ECO's new nets
+# route longer than the estimate foretells: in run 13's first pass 1.28
+# times their half-perimeter on average and up to 2.2 times on the
+# PREFETCH_HITS path, against 1.08 for the release's. With margins of 0,
+# 0.3 and 0.9 ns the routed layout missed by 0.91, 0.47 and 0.14 ns after
+# the repair at sign-off's parasitics; with 1.2 it met.
+ECO1_PLACE_MARGIN ?= 1.2
+
+# Threads of the ECO's layout steps. The placer, the repair and the router
+# give the same database again only at the same count; run 13's trials ran
+# two side by side at 6.
+ECO1_THREADS ?= 6
+
 # eco1_step NAME, INPUT, SCRIPT, MORE_INPUTS: one step from the database
 # before it, which writes its own beside its lists and log
 define eco1_step
 .PHONY: eco1-$(3)
 eco1-$(3): $(ECO1_LAYOUT)/$(1).odb
+
+$(ECO1_LAYOUT)/$(1).odb: THREADS = $(ECO1_THREADS)
 
 $(ECO1_LAYOUT)/$(1).odb: $(if $(filter $(ECO1_START),$(2)),$(call eco1_release,$(2)),$(call eco1_stamp,$(2))) \
   $(call eco1_stamp,flow/eco1/common.tcl flow/eco1/$(3).tcl $(4)) $(ECO1)/flow.env
@@ -139,7 +155,7 @@ $(ECO1_LAYOUT)/$(1).odb: $(if $(filter $(ECO1_START),$(2)),$(call eco1_release,$
 	. ./$(ECO1)/flow.env && ECO1_INPUT=$(2) ECO1_OUTPUT=$$@ ECO1_CONES=$(ECO1)/cones/cones.txt \
 	  ECO1_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS) ECO1_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) \
 	  ECO1_LATE=$(ECO1_LATE) ECO1_LATE_WINDOW=$(ECO1_LATE_WINDOW) ECO1_DENSITY=$(ECO1_DENSITY) \
-	  ECO1_MACRO_BAND=$(ECO1_MACRO_BAND) \
+	  ECO1_MACRO_BAND=$(ECO1_MACRO_BAND) ECO1_PLACE_MARGIN=$(ECO1_PLACE_MARGIN) \
 	  $$(call layout_script,flow/eco1/$(3).tcl) > $(ECO1_LAYOUT)/$(1).log 2>&1 \
 	  || { grep -h "ERROR" $(ECO1_LAYOUT)/$(1).log; tail -n 5 $(ECO1_LAYOUT)/$(1).log; rm -f $$@; exit 1; }
 	grep -h "ECO-0[0-9]*[0-9]\] " $(ECO1_LAYOUT)/$(1).log | cut -c1-160 | tail -n 24
@@ -147,7 +163,7 @@ endef
 
 $(eval $(call eco1_step,1_cones,$(ECO1_START),cones,$(ECO1)/cones/cones.txt))
 $(eval $(call eco1_step,2_place,$(ECO1_LAYOUT)/1_cones.odb,place,flow/layer_rc.tcl constraints/l2p_func.sdc))
-$(eval $(call eco1_step,3_clock_scan,$(ECO1_LAYOUT)/2_place.odb,clock_scan,$(ECO1)/cones/cones.txt))
+$(eval $(call eco1_step,3_clock_scan,$(ECO1_LAYOUT)/2_place.odb,clock_scan,$(ECO1)/cones/cones.txt flow/layer_rc.tcl constraints/l2p_func.sdc))
 $(eval $(call eco1_step,4_route,$(ECO1_LAYOUT)/3_clock_scan.odb,route,))
 $(eval $(call eco1_step,5_repair,$(ECO1_LAYOUT)/4_route.odb,repair,flow/layer_rc.tcl flow/scale_spef.py $(FLOW_FILES)))
 $(eval $(call eco1_step,6_antenna,$(ECO1_LAYOUT)/5_repair.odb,antenna,))

@@ -1,6 +1,7 @@
 # ============================================================================
 # clock_scan.tcl : new flops joined to clock, reset and scan
 # ============================================================================
+set timed 1
 source [file join [file dirname [info script]] common.tcl]
 
 # The kit's fanout limit, which holds on the clock and test trees too
@@ -332,6 +333,82 @@ while {[llength $waiting]} {
 
   join_nearest $inst SCE port:scan_en 0 [nearest $inst $flops]
 }
+
+# ----------------------------------------------------------------------------
+# Timing repair at the placement's parasitics
+# ----------------------------------------------------------------------------
+# Once the new flops have their clock, their paths are timed. In run 13's
+# first pass the cone of the PREFETCH_HITS counter, sixteen gates deep
+# behind lane 0's slot match, lay spread over 600 um between the lanes and
+# the slot marks, and missed by 5.5 ns at sign-off's parasitics, which the
+# repair of the routed layout set apart as beyond reach. Here the new
+# cells may still move: the repair sizes them, buffers the nets that reach
+# them and moves them along their late paths, with every cell of the
+# release, the new leaf buffers of the clock trees and every net that
+# reaches no new cell kept. Detailed placement then legalizes the new and
+# changed cells, every other cell locked.
+source $::env(L2P_ROOT)/flow/layer_rc.tcl
+set ::clock_tree_built 1
+set_mode func
+read_sdc $::env(L2P_FUNC_SDC)
+set_propagated_clock [all_clocks]
+set new_insts [lmap name [lsort -unique $new_cells] { set inst [$block findInst $name]; if {$inst eq "NULL"} continue; set inst }]
+set is_new {}
+foreach inst $new_insts {
+  if {[$inst getName] ni $clock_cells} { dict set is_new $inst 1 }
+}
+set kept {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} { dict set kept $inst 1 }
+}
+
+set before {}
+set new_names [lmap inst $new_insts { $inst getName }]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+  $inst setDoNotTouch [expr {![dict exists $is_new $inst] || [dict exists $kept $inst]}]
+}
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch] || [$net isSpecial]} continue
+  set reaches 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $is_new [$iterm getInst]]} {
+      set reaches 1
+      break
+    }
+  }
+  if {$reaches} continue
+  $net setDoNotTouch 1
+  lappend kept_nets $net
+}
+estimate_parasitics -placement
+set_dont_use $::env(DONT_USE_CELLS)
+set_opt_config -area_per_period 20 -close_reachable 1
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(ECO1_PLACE_MARGIN) -repair_tns 100 -skip_placing_again -verbose
+set new_insts [lmap name $new_names { set inst [$block findInst $name]; if {$inst eq "NULL"} continue; set inst }]
+set added 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  mark_cell $inst
+  dict set is_new $inst 1
+  lappend new_insts $inst
+  incr added
+}
+foreach inst [$block getInsts] { $inst setDoNotTouch [dict exists $kept $inst] }
+foreach net $kept_nets { $net setDoNotTouch 0 }
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $is_new $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend held $inst
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+check_placement
+utl::info ECO 330 [format "repair at the placement's parasitics: %d cells added, worst setup slack %.3f ns" \
+  $added [sta::worst_slack -max]]
 
 write_list [file rootname $block_output].removed $removed
 foreach chain [lsort -integer [dict keys $lengths]] {

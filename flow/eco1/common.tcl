@@ -73,15 +73,44 @@ proc route_violations {report} {
   return $count
 }
 
+# Nets named at the markers of the router's report
+proc violation_nets {report} {
+  set handle [open $report]
+  set names {}
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line - sources]} continue
+    foreach source [split [string trim $sources]] {
+      if {[string match net:* $source]} { lappend names [string range $source 4 end] }
+    }
+  }
+  close $handle
+  lsort -unique $names
+}
+
 # Detailed routing of what changed. A call that ends with violations left
-# is followed by up to two more, each going on from the wires of the last,
-# as the router's own message advises.
+# is followed by up to four more, each going on from the wires of the last,
+# as the router's own message advises. From the third on, the nets at the
+# markers first lose their wires and get new global routes: in run 13's
+# trials two markers stood through three calls of 64 rounds.
 proc route_details {report} {
-  for {set call 1} {$call <= 3} {incr call} {
+  set block [ord::get_db_block]
+  for {set call 1} {$call <= 5} {incr call} {
     detailed_route -output_drc $report -droute_end_iter $::env(ECO1_ROUTE_ITERATIONS) -verbose 1
     set markers [route_violations $report]
     utl::info ECO 404 "detailed route call $call ends with $markers violations"
-    if {!$markers} break
+    if {!$markers || $call == 5} break
+    if {$call >= 2} {
+      global_route -start_incremental
+      set count 0
+      foreach name [violation_nets $report] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+      global_route -end_incremental
+      utl::info ECO 405 "$count nets at the markers routed again from new global routes"
+    }
   }
   return $markers
 }

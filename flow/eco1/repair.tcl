@@ -145,7 +145,10 @@ proc eco_round {folder repairs} {
   read_extracted $folder
 }
 
-set_opt_config -area_per_period 20
+# The ECO's cells are a small part of the block, and their area is cheap
+# against the clock: at the release's price of 20 the repair took back its
+# buffers on the PREFETCH_HITS paths as not worth their area (run 13)
+set_opt_config -area_per_period 100 -close_reachable 1
 set functional [list \
   [list -setup -setup_margin $::env(ECO1_SETUP_MARGIN) -repair_tns 100] \
   [list -hold -hold_margin $::env(L2P_ECO_HOLD_MARGIN)]]
