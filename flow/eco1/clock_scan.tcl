@@ -359,29 +359,14 @@ foreach inst $new_insts {
 }
 set kept {}
 foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} { dict set kept $inst 1 }
+  if {[$inst isDoNotTouch]} { dict set kept [$inst getName] 1 }
 }
-
 set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 set new_names [lmap inst $new_insts { $inst getName }]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-  $inst setDoNotTouch [expr {![dict exists $is_new $inst] || [dict exists $kept $inst]}]
-}
-set kept_nets {}
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch] || [$net isSpecial]} continue
-  set reaches 0
-  foreach iterm [$net getITerms] {
-    if {[dict exists $is_new [$iterm getInst]]} {
-      set reaches 1
-      break
-    }
-  }
-  if {$reaches} continue
-  $net setDoNotTouch 1
-  lappend kept_nets $net
-}
+set repairable {}
+dict for {inst -} $is_new { dict set repairable [$inst getName] 1 }
+set kept_nets [keep_release $repairable $kept]
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 set_opt_config -area_per_period 20 -close_reachable 1
@@ -396,8 +381,7 @@ foreach inst [$block getInsts] {
   lappend new_insts $inst
   incr added
 }
-foreach inst [$block getInsts] { $inst setDoNotTouch [dict exists $kept $inst] }
-foreach net $kept_nets { $net setDoNotTouch 0 }
+free_release $kept $kept_nets
 set held {}
 foreach inst [$block getInsts] {
   if {[dict exists $is_new $inst] || [$inst getPlacementStatus] ne "PLACED"} continue

@@ -115,6 +115,39 @@ proc route_details {report} {
   return $markers
 }
 
+# Repair works on the ECO's cells alone: every other cell is kept, as are
+# the cells in kept and every net that reaches no cell in new (both dicts
+# keyed by name). Returns the nets so kept, for free_release.
+proc keep_release {new kept} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    $inst setDoNotTouch [expr {![dict exists $new $name] || [dict exists $kept $name]}]
+  }
+  set kept_nets {}
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch] || [$net isSpecial]} continue
+    set reaches 0
+    foreach iterm [$net getITerms] {
+      if {[dict exists $new [[$iterm getInst] getName]]} {
+        set reaches 1
+        break
+      }
+    }
+    if {$reaches} continue
+    $net setDoNotTouch 1
+    lappend kept_nets $net
+  }
+  return $kept_nets
+}
+
+# Cells keep their own marks again, and the nets that keep_release kept are
+# free
+proc free_release {kept kept_nets} {
+  foreach inst [[ord::get_db_block] getInsts] { $inst setDoNotTouch [dict exists $kept [$inst getName]] }
+  foreach net $kept_nets { $net setDoNotTouch 0 }
+}
+
 # Libraries of both corners, for the steps that time the layout
 proc load_corners {} {
   set platform $::env(PLATFORM_DIR)

@@ -70,27 +70,12 @@ proc eco_round {folder repairs} {
   foreach name $new_cells { dict set is_new $name 1 }
   set before {}
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    dict set before $name [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    $inst setDoNotTouch [expr {![dict exists $is_new $name] || [dict exists $kept $name]}]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
 
   # Nets that reach no new cell are kept too, so that repair works on the
   # ECO's paths only and buffers no release net
-  set kept_nets {}
-  foreach net [$block getNets] {
-    if {[$net isDoNotTouch] || [$net isSpecial]} continue
-    set reaches 0
-    foreach iterm [$net getITerms] {
-      if {[dict exists $is_new [[$iterm getInst] getName]]} {
-        set reaches 1
-        break
-      }
-    }
-    if {$reaches} continue
-    $net setDoNotTouch 1
-    lappend kept_nets $net
-  }
+  set kept_nets [keep_release $is_new $kept]
 
   global_route -start_incremental
   set_dont_use $::env(DONT_USE_CELLS)
@@ -117,8 +102,7 @@ proc eco_round {folder repairs} {
   }
   detailed_placement
   foreach inst $held { $inst setPlacementStatus PLACED }
-  foreach inst [$block getInsts] { $inst setDoNotTouch [dict exists $kept [$inst getName]] }
-  foreach net $kept_nets { $net setDoNotTouch 0 }
+  free_release $kept $kept_nets
 
   set changed 0
   set nets {}
