@@ -483,7 +483,8 @@ cycle by cycle, and the plan was changed before the RTL and the bench.
      - minor
      - The ECO stage swaps them with the table of the floorplan's scan
        swap and stitches each into a core_clk chain beside a near flop.
-       The chains then hold 953 to 962 flops, where release 1.0 had 950
-       to 953, and the longest shift grows by 9 cycles.
+       A domain's chains end within one flop of each other: 961 to 962
+       flops a core_clk chain in run 13, where release 1.0 had 950 to
+       953, and the longest shift grows by 9 cycles.
      - The ECO's scan step (every new flop in a chain) and the scan
        shift simulation of the ECO's database.

@@ -80,10 +80,14 @@ the release's synthesis script, lists the registers that are new or whose
 next state changed, copies their fan-in cones into the database, cut at
 nets of the database that compute the same function, removes the gates
 left without loads, places the new cells with every other cell locked,
-joins the new flops to leaf nets of the clock trees and to the scan chains,
+joins the new flops to leaf nets of the clock trees and to the scan chains
+(a domain's chains then differ by one flop at most), repairs the new cells'
+timing at the placement's parasitics once their flops have their clock,
 routes the changed nets, repairs timing at sign-off's parasitics with
 buffers and new cells only, repairs antennas, fills and streams the GDS.
-Each step writes its database under build/eco1/layout.
+Each step writes its database under build/eco1/layout. Only the ECO's own
+cells are sized, moved or removed, and only nets that reach them are
+buffered.
 
 signoff/l2p_eco1.toml signs the result off with the same locked limits, a
 frozen check against release 1.0's final layout, and the goal that no cell

@@ -45,160 +45,12 @@ keep  = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 # The registers that the patch adds are new sinks on leaf nets of the
 # existing clock trees.
 except = [
-  "_099179_",
-  "_163869_",
-  "_163875_",
-  "_163877_",
-  "_163878_",
-  "_163885_",
-  "_163888_",
-  "_163897_",
-  "_163902_",
-  "_163903_",
-  "_163905_",
-  "_163909_",
-  "_163910_",
-  "_163911_",
-  "_163914_",
-  "_163915_",
-  "_163916_",
-  "_163917_",
-  "_163918_",
-  "_163919_",
-  "_163920_",
-  "_163921_",
-  "_163922_",
-  "_163923_",
-  "_163924_",
-  "_163925_",
-  "_163926_",
-  "_163927_",
-  "_163928_",
-  "_163929_",
-  "_163930_",
-  "_163931_",
-  "_163932_",
-  "_163933_",
-  "_163934_",
-  "_163935_",
-  "_163936_",
-  "_163937_",
-  "_163938_",
-  "_163939_",
-  "_163940_",
-  "_163941_",
-  "_163942_",
-  "_163943_",
-  "_163944_",
-  "_163946_",
-  "_163947_",
-  "_163948_",
-  "_163949_",
-  "_163950_",
-  "_163951_",
-  "_163952_",
-  "_163954_",
-  "_163955_",
-  "_163956_",
-  "_163957_",
-  "_163958_",
-  "_163960_",
-  "_163961_",
-  "_163962_",
-  "_163964_",
-  "_163965_",
-  "_163966_",
-  "_163967_",
-  "_163968_",
-  "_163971_",
-  "_163972_",
-  "_163973_",
-  "_163974_",
-  "_163975_",
-  "_163976_",
-  "_163977_",
-  "_163978_",
-  "_163979_",
-  "_163980_",
-  "_169834_",
-  "_169835_",
-  "_169887_",
-  "_169888_",
-  "_169889_",
-  "_169890_",
-  "_169891_",
-  "_169892_",
-  "_169905_",
-  "_171682_",
-  "_171721_",
-  "_171731_",
-  "_171912_",
-  "_171913_",
-  "_171914_",
-  "_171931_",
-  "_171946_",
-  "_173308_",
-  "_174421_",
-  "_175245_",
-  "_175250_",
-  "_175251_",
-  "_175252_",
-  "_175253_",
-  "_177540_",
-  "_177541_",
-  "_177544_",
-  "_177545_",
-  "_177546_",
-  "_177547_",
-  "_177548_",
-  "_177549_",
-  "_177550_",
-  "_177553_",
-  "_177556_",
-  "_177559_",
-  "_177560_",
-  "_177561_",
-  "_177562_",
-  "_177563_",
-  "_177567_",
-  "_178939_",
-  "fanout139610",
-  "fanout139713",
-  "fanout168309",
-  "fanout168310",
-  "fanout168315",
-  "hold168827",
-  "hold169736",
-  "max_length69338",
-  "max_length69339",
-  "max_length69611",
-  "max_length69612",
-  "rebuffer142700",
-  "rebuffer152101",
-  "rebuffer19759",
-  "rebuffer32657",
-  "rebuffer32662",
-  "rebuffer35524",
-  "rebuffer35525",
-  "rebuffer49994",
-  "rebuffer59171",
-  "rebuffer59202",
-  "rebuffer59287",
-  "rebuffer64764",
-  "rebuffer74766",
-  "rebuffer80343",
+  "hold169377",
+  "hold169389",
+  "hold169585",
+  "hold169590",
   "rebuffer80697",
   "rebuffer80698",
-  "remap100347",
-  "remap100358",
-  "remap100385",
-  "remap100387",
-  "remap100388",
-  "remap100389",
-  "remap100390",
-  "remap100391",
-  "remap117875",
-  "remap78322",
   "u_config.prefetch_count[0]$_DFF_P_",
   "u_config.prefetch_count[10]$_DFF_P_",
   "u_config.prefetch_count[11]$_DFF_P_",
@@ -318,6 +170,24 @@ except = [
   "u_request_ctrl.u_tag_array.victim_taken_slot[3]$_DFF_P_",
   "u_request_ctrl.u_tag_array.victim_taken_slot[4]$_DFF_P_",
   "u_request_ctrl.u_tag_array.victim_taken_slot[5]$_DFF_P_",
+  "eco1_clock_0",
+  "eco1_clock_1",
+  "eco1_clock_10",
+  "eco1_clock_11",
+  "eco1_clock_12",
+  "eco1_clock_13",
+  "eco1_clock_14",
+  "eco1_clock_15",
+  "eco1_clock_16",
+  "eco1_clock_17",
+  "eco1_clock_2",
+  "eco1_clock_3",
+  "eco1_clock_4",
+  "eco1_clock_5",
+  "eco1_clock_6",
+  "eco1_clock_7",
+  "eco1_clock_8",
+  "eco1_clock_9",
 ]
 reason = "release gates left without loads are removed, and the new flops join the clock trees"
 # End of the ECO exceptions
