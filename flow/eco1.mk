@@ -225,6 +225,22 @@ eco1-paths: $(ECO1)/final/l2p_top.odb $(call eco1_release,$(RESULTS)/6_final.odb
 	  | tee -a $(ECO1_PATHS)/paths.txt
 
 # ----------------------------------------------------------------------------
+# Cells and nets that the ECO changed
+# ----------------------------------------------------------------------------
+# Cells added, removed, resized and moved, and nets routed anew, between
+# release 1.0's final database and the ECO's, fill cells among them
+.PHONY: eco1-changes
+eco1-changes: $(ECO1)/final/l2p_top.odb $(call eco1_release,$(RESULTS)/6_final.odb)
+	mkdir -p $(ECO1)/changes
+	ECO1_DB=$(RESULTS)/6_final.odb ECO1_TABLE=$(ECO1)/changes/release.txt \
+	  $(call report_script,flow/eco1/changes.tcl) > $(ECO1)/changes/release.log 2>&1
+	ECO1_DB=$(ECO1)/final/l2p_top.odb ECO1_TABLE=$(ECO1)/changes/eco1.txt \
+	  $(call report_script,flow/eco1/changes.tcl) > $(ECO1)/changes/eco1.log 2>&1
+	python3 flow/eco1/changes.py $(ECO1)/changes/release.txt $(ECO1)/changes/eco1.txt \
+	  > $(ECO1)/changes/changes.txt
+	head -n 8 $(ECO1)/changes/changes.txt
+
+# ----------------------------------------------------------------------------
 # Whole stage
 # ----------------------------------------------------------------------------
 .PHONY: eco1

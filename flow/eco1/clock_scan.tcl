@@ -361,8 +361,14 @@ set kept {}
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} { dict set kept [$inst getName] 1 }
 }
+# Repair may shift a neighbour aside to make room for a new or larger cell:
+# every other cell is put back where it stood, and detailed placement then
+# moves the new cells alone. In run 13's first pass 30 release cells moved
+# by a site. (Locked during repair instead, in a trial of run 13, they led
+# the routed repair to resize or move 1,315 cells in its second round,
+# whose route did not close.)
 set before {}
-foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
 set new_names [lmap inst $new_insts { $inst getName }]
 set repairable {}
 dict for {inst -} $is_new { dict set repairable [$inst getName] 1 }
@@ -382,17 +388,28 @@ foreach inst [$block getInsts] {
   incr added
 }
 free_release $kept $kept_nets
+set restored 0
 set held {}
 foreach inst [$block getInsts] {
-  if {[dict exists $is_new $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $is_new $inst]} continue
+  if {[$inst getLocation] ne [dict get $before [$inst getName]]} {
+    $inst setLocation {*}[dict get $before [$inst getName]]
+    incr restored
+  }
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend held $inst
 }
 detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement
-utl::info ECO 330 [format "repair at the placement's parasitics: %d cells added, worst setup slack %.3f ns" \
-  $added [sta::worst_slack -max]]
+set moved 0
+foreach inst $held {
+  if {[$inst getLocation] ne [dict get $before [$inst getName]]} { incr moved }
+}
+if {$moved} { utl::error ECO 331 "$moved cells that the ECO did not add have moved" }
+utl::info ECO 330 [format "repair at the placement's parasitics: %d cells added, %d others put back, worst setup slack %.3f ns" \
+  $added $restored [sta::worst_slack -max]]
 
 write_list [file rootname $block_output].removed $removed
 foreach chain [lsort -integer [dict keys $lengths]] {
