@@ -361,12 +361,11 @@ set kept {}
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} { dict set kept [$inst getName] 1 }
 }
-# Repair may shift a neighbour aside to make room for a new or larger cell:
-# every other cell is put back where it stood, and detailed placement then
-# moves the new cells alone. In run 13's first pass 30 release cells moved
-# by a site. (Locked during repair instead, in a trial of run 13, they led
-# the routed repair to resize or move 1,315 cells in its second round,
-# whose route did not close.)
+# Repair may shift a neighbour aside to make room for a new or larger cell.
+# Such a cell of the release is listed with its place (NAME.moved), and
+# the routed repair puts it back once timing is met (flow/eco1/repair.tcl).
+# Put back here, before the route, or locked during the repair, the cells
+# left layouts that the routed repair did not close in run 13's trials.
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [$inst getLocation] }
 set new_names [lmap inst $new_insts { $inst getName }]
@@ -388,28 +387,24 @@ foreach inst [$block getInsts] {
   incr added
 }
 free_release $kept $kept_nets
-set restored 0
 set held {}
 foreach inst [$block getInsts] {
-  if {[dict exists $is_new $inst]} continue
-  if {[$inst getLocation] ne [dict get $before [$inst getName]]} {
-    $inst setLocation {*}[dict get $before [$inst getName]]
-    incr restored
-  }
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $is_new $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend held $inst
 }
 detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement
-set moved 0
-foreach inst $held {
-  if {[$inst getLocation] ne [dict get $before [$inst getName]]} { incr moved }
+set moved {}
+foreach inst [$block getInsts] {
+  if {[dict exists $is_new $inst]} continue
+  set place [dict get $before [$inst getName]]
+  if {[$inst getLocation] ne $place} { lappend moved [list [$inst getName] {*}$place] }
 }
-if {$moved} { utl::error ECO 331 "$moved cells that the ECO did not add have moved" }
-utl::info ECO 330 [format "repair at the placement's parasitics: %d cells added, %d others put back, worst setup slack %.3f ns" \
-  $added $restored [sta::worst_slack -max]]
+write_list [file rootname $block_output].moved $moved
+utl::info ECO 330 [format "repair at the placement's parasitics: %d cells added, %d others moved, worst setup slack %.3f ns" \
+  $added [llength $moved] [sta::worst_slack -max]]
 
 write_list [file rootname $block_output].removed $removed
 foreach chain [lsort -integer [dict keys $lengths]] {

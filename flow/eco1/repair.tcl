@@ -63,6 +63,21 @@ foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} { dict set kept [$inst getName] 1 }
 }
 
+# Release cells that go back to the places they had in release 1.0, by name
+set home {}
+
+# A new cell that overlaps a release cell gone back to its place is left to
+# detailed placement
+proc in_the_way {inst} {
+  set box [$inst getBBox]
+  dict for {name place} $::home {
+    set other [[[ord::get_db_block] findInst $name] getBBox]
+    if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] &&
+        [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} { return 1 }
+  }
+  return 0
+}
+
 proc eco_round {folder repairs} {
   global new_cells kept
   set block [ord::get_db_block]
@@ -84,6 +99,7 @@ proc eco_round {folder repairs} {
 
   # Only new and resized cells move. Repair may still shift a kept cell
   # aside to make room, so every cell of the release goes back to its place.
+  dict for {name place} $::home { [$block findInst $name] setLocation {*}$place }
   set held {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -91,10 +107,13 @@ proc eco_round {folder repairs} {
       lappend new_cells $name
       continue
     }
-    if {![dict exists $is_new $name]} {
+    if {[dict exists $::home $name]} {
+      $inst setLocation {*}[dict get $::home $name]
+    } elseif {![dict exists $is_new $name]} {
       $inst setLocation {*}[lrange [dict get $before $name] 1 2]
     }
     if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[dict exists $is_new $name] && [in_the_way $inst]} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
@@ -148,6 +167,33 @@ for {set round 1} {$round <= $::env(L2P_ECO_ROUNDS)} {incr round} {
   utl::info ECO 508 "[electrical_misses] pins over their limits of slew, load or fanout"
   if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && ![electrical_misses]} break
 }
+
+# ----------------------------------------------------------------------------
+# Release cells back in place
+# ----------------------------------------------------------------------------
+# The clock and scan step's repair may shift release cells aside, which the
+# frozen placement forbids. They go back to their places, detailed
+# placement moves the new cells that stand in the way, the nets of every
+# cell that moved are routed again, and a round of repair follows if
+# timing then misses.
+foreach line [read_list [file join $layout_dir 3_clock_scan.moved]] {
+  lassign $line name x y
+  dict set home $name [list $x $y]
+}
+if {[dict size $home]} {
+  eco_round $layout_dir {}
+  slack_report "layout with [dict size $home] release cells back in place"
+  if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || [electrical_misses]} {
+    eco_round $layout_dir $functional
+    slack_report "layout after a round of repair with the release cells in place"
+  }
+}
+set astray 0
+dict for {name place} $home {
+  if {[[$block findInst $name] getLocation] ne $place} { incr astray }
+}
+if {$astray} { utl::error ECO 510 "$astray release cells are not back in their places" }
+utl::info ECO 511 "[dict size $home] release cells back in their places"
 
 # ----------------------------------------------------------------------------
 # Shift mode
