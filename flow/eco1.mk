@@ -282,3 +282,13 @@ eco1-equivalence: $(ECO1)/final/l2p_top.gds
 	python3 tests/equiv/drop_ports.py --port scan_out $(ECO1_VARIANT_RESULTS)/6_final.v $(ECO1_EQUIV)/final/net.v
 	$(call equivalence,$(ECO1_EQUIV),final,netlist,$(ECO1_EQUIV)/final/equivalence.log); \
 	  status=$$?; tail -n 3 $(ECO1_EQUIV)/final/equivalence.log; exit $$status
+
+# ----------------------------------------------------------------------------
+# Picture of the ECO's routed layout
+# ----------------------------------------------------------------------------
+.PHONY: eco1-picture
+eco1-picture: doc/images/l2p_eco1_routed.png
+
+doc/images/l2p_eco1_routed.png: $(ECO1)/final/l2p_top.def flow/picture.tcl
+	L2P_ROUTED=1 L2P_DEF=$< L2P_IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl \
+	  > $(ECO1)/final/picture.log 2>&1
