@@ -2,9 +2,9 @@
 .. README.rst : functional ECO 1, prefetch accounting registers
 .. ============================================================================
 
-======================================
+========================================
 ECO 1: prefetch accounting (release 1.1)
-======================================
+========================================
 
 ECO 1 adds three read-clear counters to release 1.0, so that the
 controller's firmware can judge how well prefetching works and choose the
@@ -84,7 +84,8 @@ joins the new flops to leaf nets of the clock trees and to the scan chains
 (a domain's chains then differ by one flop at most), repairs the new cells'
 timing at the placement's parasitics once their flops have their clock,
 routes the changed nets, repairs timing at sign-off's parasitics with
-buffers and new cells only, repairs antennas, fills and streams the GDS.
+buffers and new cells only, puts back any release cell that the first
+repair shifted aside, repairs antennas, fills and streams the GDS.
 Each step writes its database under build/eco1/layout. Only the ECO's own
 cells are sized, moved or removed, and only nets that reach them are
 buffered.

@@ -48,6 +48,7 @@ tB    (11)     global route                                       199
 10    7fd8923  GDS, SIGNOFF PASS  +0.112 (7)  0.00        +0.060  150       0       2,291,299
 11    c53a687  ECO 1, route open                                            1,688
 12    f9f3752  ECO 1 repair (12)  -12.32      -534.72     +0.04             0
+13    9bd83ea  ECO 1, GDS (13)    +0.045 (7)  0.00        +0.056            0
 ====  =======  =================  ==========  ==========  ======  ========  ======  ===============
 
 (1) All of it in the write-back output window against wb_clk_out, which
@@ -87,6 +88,10 @@ stopped after global routing.
 Run 11 is ECO 1 on run 10's final database (runs/11_eco1_first_trial.rst).
 Its DRC column is the detailed router's violations after 24 rounds on the
 changed nets; the stage stopped there.
+
+(13) ECO 1 on run 10's database (runs/13_eco1_repair_at_placement.rst),
+with sign-off's timing of the ECO's final database; hold is the shift
+mode's at the fast corner. The ECO's cell area was not read out.
 
 runs/signoff.csv is written by the sign-off command's --record run of run
 10 and holds the figures that later runs are compared with.
