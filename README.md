@@ -17,10 +17,12 @@ script, and `signoff run --release` on that database ended SIGNOFF PASS
 (runs/10_make_signoff_and_release.rst).
 
 **Release 1.1 (ECO 1, prefetch accounting registers) is not signed off.**
-Its patch, bench and scripted ECO stage are in the repository. The
-detailed route of the changed nets now closes, but timing repair does not
-(run 12), so there is no final database, GDS or sign-off run of 1.1.
-`signoff/pending` lists it (section "Release 1.1" below).
+The scripted ECO stage of commit 9bd83ea builds its final database and
+GDS from release 1.0's, with no release cell moved, setup +0.045 ns and
+hold +0.074 ns at sign-off, and every own script passing on it (run 13).
+`signoff run signoff/l2p_eco1.toml` passed 29 checks and ended SIGNOFF FAIL on two: equiv left the next states of two release registers, u_map_cache.g_fillq[0].code[0] and g_fillq[1].code[0], undecided, and the record check has no row of l2p_eco1 in runs/signoff.csv. Also not done: `make signoff` on a clean checkout of that commit,
+the release run of l2p_eco1 and the kit's extra DRC rules on its GDS
+(section "Release 1.1", `signoff/pending`).
 
 The RTL was frozen at commit 7b0fd6c, and the outline is derived from its
 measured cell area (design specification, section 10.1). One change
@@ -121,46 +123,73 @@ configuration, signoff/l2p_eco1.toml, and a second one for the kit's extra
 DRC rules, signoff/l2p_eco1_extra_drc.toml. `make signoff` now runs both
 levels, release 1.0 and the ECO, with the own scripts on each.
 
-The table gives what has been measured for 1.1 so far.
+The ECO stage of commit 9bd83ea (run 13, runs/13_eco1_repair_at_placement.rst)
+reaches a final database and GDS of release 1.1. It repairs the new cells'
+timing at the placement's parasitics once the new flops have their clock,
+with a setup margin of 1.2 ns, repairs the routed layout at sign-off's
+parasitics, and puts back the 31 release cells that the first repair
+shifted by a site. No release cell moves; 2,695 cells are added and 6
+removed.
+
+![Routed l2p after ECO 1, run 13](doc/images/l2p_eco1_routed.png)
 
 | Target | Limit | Measured for 1.1 | Run, commit | State |
 |---|---|---|---|---|
-| Hit throughput, conflict-free hits | >= 4,000 / 1,000 cycles | 4,000 | sign-off bench on the patched copy, run 12, patches of 469f741 and a107abb | met |
+| Hit throughput, conflict-free hits | >= 4,000 / 1,000 cycles | 4,000 | sign-off bench on the patched copy, run 13, 9bd83ea | met |
 | Hit latency | <= 8 cycles | 6 | the same | met |
-| Bench runs | 12 runs, < 40 s | 12 runs, 18 of 18 items; 42 s of runs with 469f741's patch, under 40 s with a107abb's (sign-off notes only runs over 40 s) | the same | met at a107abb |
-| Mutants, coverage | sign-off's items | 2 of 2 and 3 of 3 items passed; with a107abb's patch no survivor in the ECO's logic | the same, coverage with 469f741's patch | met |
-| Cells moved in the ECO | 0 | not measured | no final database of 1.1 | open |
-| Detailed routing violations | 0 | 0 after placement and route, 6 after the first round of repair | run 12, f9f3752 | open |
-| Setup slack, slow corner | >= 0 | -12.32 ns routed before repair; -3.44 ns after the slew and load repair | run 12, f9f3752 | open |
-| Every limit of release 1.0 | as for 1.0 | not measured | no sign-off run of 1.1 | open |
+| Bench runs | 12 runs, < 40 s | 12 runs, 18 of 18 items; 41 to 42 s of runs with the machine shared (sign-off notes it) | sign-off bench, run 13, 9bd83ea | not met as an aim |
+| Mutants, coverage | sign-off's items | 2 of 2 and 3 of 3 items passed; no survivor in the ECO's logic | run 12 with a107abb's patch; coverage again in run 13 | met |
+| Cells moved in the ECO | 0 | 0 of release 1.0's cells; 2,695 added, 6 removed, none resized | make eco1-changes, run 13, 9bd83ea | met |
+| Detailed routing violations | 0 | 0 after each route of the stage and after fill | run 13, 9bd83ea | met |
+| Setup slack, slow corner, functional | >= 0 | +0.045 ns (sign-off's timing; the stage's own +0.06 ns) | sign-off, run 13, 9bd83ea | met |
+| Hold slack, fast corner | >= 0 | +0.074 ns functional, +0.056 ns in shift mode | sign-off, run 13, 9bd83ea | met |
+| Scan chains | every flop in a chain, balanced | 16 chains, 14 of 961 to 962 flops and two of 88 and 110; shift simulation 0 mismatches | own scan-sim, run 13, 9bd83ea | met |
+| core_clk skew / insertion delay | 0.6 / 3.0 ns | 0.508 / 2.864 ns (own report, slow, extraction x1.12) | run 13, 9bd83ea | met |
+| fill_clk insertion delay | 2.7 ns | 0.986 ns (own report, slow) | run 13, 9bd83ea | met |
+| Fill lane skew, within / across lanes | 0.5 / 0.8 ns | 0.384 / 0.067 ns slow, 0.164 / 0.028 ns fast (own lane report) | run 13, 9bd83ea | met |
+| Write-back data-to-clock skew per lane | within +-0.5 ns | -0.234 to -0.040 ns slow, -0.108 to -0.016 ns fast (own lane report) | run 13, 9bd83ea | met |
+| Utilization after routing | - | 74.8% (release 1.0: 74.3%) | own report, run 13, 9bd83ea | - |
+| Every limit of release 1.0, whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 29 passed (frozen, slack, lvs, drc, goals among them); equiv: 2 of 13,668 registers undecided; record: no row for l2p_eco1 | sign-off, run 13, 9bd83ea (runs/13_eco1_signoff_excerpt.txt) | open |
+| Kit's extra DRC rules | clean | not completed: stopped after 35 min to free memory (below) | run 13 | open |
 
-Run 11 (runs/11_eco1_first_trial.rst) placed the new cells near their
-centroids, and the detailed route ended with 1,688 violations. Run 12
-(runs/12_eco1_placement_and_repair.rst) spreads them with the global
-placer, every release cell locked, and the route of the changed nets is
-clean. Timing is not: before repair the worst path misses by 12.32 ns, on
-a buffer at a release net that drives 35 loads, and after the slew and
-load repair the slot marks, the three counters, the changed bits of lane
-0's stage-1 register and 137 release output ports still miss, by up to
-3.44 ns. The first round of timing repair adds 2,831 buffers, and their
-route ends with 6 violations, where the stage stops. The record reads the
-causes from the paths: the changed stage-1 bits are mended behind a
-release net that arrives about 9.5 ns after the edge, the marks' set reads
-the install enables of the tag slots in the other logic band, and the
-release outputs that miss were not traced. Other weaknesses of 1.1 so far:
+Runs 11 and 12 (runs/11_eco1_first_trial.rst,
+runs/12_eco1_placement_and_repair.rst) did not close the route and then
+the timing of the stage; run 13 gives the causes and the trials.
 
-- the chains hold 955 to 962 flops after the ECO (release 1.0: 950 to
-  953);
-- the frozen table's exception list (signoff/l2p_eco1.toml) is still run
-  11's, written from that run's removed cells and new flops, and is not
-  checked against run 12's;
-- the cone step takes about 15 to 18 minutes with its proofs eight side by
+Open and weak in 1.1:
+
+- sign-off's equiv leaves the next states of two release registers
+  (u_map_cache.g_fillq[0].code[0] and g_fillq[1].code[0]) undecided on the
+  ECO database, and its record check needs a --record run of l2p_eco1, so
+  the sign-off run of 1.1 ends SIGNOFF FAIL (runs/13);
+- `make signoff` on a clean checkout of the commit that holds the final
+  stage was not run: the clean clone of 4c09c65 passed the release level,
+  and its ECO steps were stopped, since that commit's stage moved 30
+  release cells; the ECO level ran in the working checkout at 9bd83ea.
+- the ECO's setup margin is small: +0.06 ns in the stage's own timing,
+  +0.045 ns at sign-off, against release 1.0's +0.112 ns; the worst
+  endpoints are the new slot marks and counters;
+- the placement repair's margin of 1.2 ns was chosen from five trials
+  whose outcomes did not fall in order (1.5 and 1.8 ns left -0.46 and
+  -0.95 ns), so the stage is sensitive to its inputs;
+- the kit's extra DRC rules on the GDS of 1.1 did not end: started with
+  the sign-off runs, their six decks and the two sign-off runs ran out of
+  memory together (two sign-off processes were killed by the system),
+  and the decks were stopped after 35 minutes so that the sign-off run
+  could be run again alone; signoff/pending lists it;
+- `signoff run signoff/l2p_eco1.toml --release` was killed by the system
+  for want of memory after 1,678 s, with every check that had ended
+  passed (frozen, slack, corners, clocks, sdc, rtl and power among them)
+  and equiv, routing, gatesim, ir, lvs, mutants and drc not ended; it was
+  not run again for lack of time, so 1.1 has no release run;
+- the cone step takes about 12 to 18 minutes with its proofs eight side by
   side (34 minutes in run 11);
 - sign-off's mutant check on the patched copy leaves four survivors, all
   in logic of release 1.0; the fifth, in the ECO's logic, got a test in
   a107abb;
-- the bench's 12 runs took 42 s once on the patched copy in run 12, over
-  the aim of 40 s, and under 40 s in the next run, with two more cases;
+- the bench's 12 runs took 41 to 42 s in run 13's sign-off runs of the
+  patched copy, over the aim of 40 s, with the machine shared with other
+  runs (sign-off notes it and passes the bench);
 - the random and workload runs check the three registers only as ranges,
   which are loose in the workload run; the directed cases of the prefetch
   run are exact;
@@ -201,7 +230,8 @@ The function checks run beside the layout, and the own checks of the routed
 database beside sign-off's layout checks. On a clean clone of commit
 f9d82f4 with an empty HOME, `.ci/run` passed 17 steps and failed none in
 20 min 38 s on 8 layout threads (before: 34 min 10 s on 98f8ff3, with the
-steps one after the other). `make handoff` is not part of CI; it ran on
+steps one after the other); on a clean clone of 441979d (run 13), 17
+passed and none failed in 24 min 8 s, with ECO trials running beside it. `make handoff` is not part of CI; it ran on
 the release build. The ECO stage needs the z3 SMT solver (Debian package
 z3) and runs outside CI.
 
