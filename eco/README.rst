@@ -76,14 +76,14 @@ lane 0's changed bits missed setup by 3.2 ns after the first repair.
 
 The layout change is a scripted stage on release 1.0's final routed
 database (flow/eco1.mk, flow/eco1/). It synthesizes the patched copy with
-the release's synthesis script, lists the registers that are new or whose
-next state changed, copies their fan-in cones into the database, cut at
-nets of the database that compute the same function, removes the gates
-left without loads, places the new cells with every other cell locked,
-joins the new flops to leaf nets of the clock trees and to the scan chains
-(a domain's chains then differ by one flop at most), repairs the new cells'
-timing at the placement's parasitics once their flops have their clock,
-routes the changed nets, repairs timing at sign-off's parasitics with
+the release's synthesis script, copies into the database the cones of the
+cone list (below), cut at nets of the database that compute the same
+function, removes the gates left without loads, places the new cells with
+every other cell locked, joins the new flops to leaf nets of the clock
+trees and to the scan chains (a domain's chains then differ by one flop at
+most), repairs the new cells' timing at the placement's parasitics once
+their flops have their clock, adds the whole copies (below) where their
+pins gather, routes the changed nets, repairs timing at sign-off's parasitics with
 buffers and new cells only, puts back any release cell that the first
 repair shifted aside, repairs antennas, fills and streams the GDS.
 Each step writes its database under build/eco1/layout. Only the ECO's own
@@ -93,3 +93,29 @@ buffered.
 signoff/l2p_eco1.toml signs the result off with the same locked limits, a
 frozen check against release 1.0's final layout, and the goal that no cell
 of release 1.0 moves.
+
+3 Cone list and whole copies
+============================
+
+l2p_eco1_cones.txt is the cone list that the layout steps read: the new
+registers, and for each register whose next state changed, the gates to
+copy and the release nets that they reuse. flow/eco1/cones.py wrote it in
+run 13 (``make eco1-cone-search`` runs it again into build/eco1/cones/search):
+it compares release 1.0's final netlist with the patched synthesis over
+16,384 random patterns, and proves each reused net with the z3 SMT solver.
+Its candidates came in an order that followed Python's string hashing, so
+that two searches gave different lists, and the timing at the end of the
+stage was seen to follow the list (run 14). The list is therefore kept here
+as the ECO's patch; the search now runs with a fixed hash seed.
+
+l2p_eco1_whole.txt names registers whose next state did not change but
+whose cones the patched synthesis built from other gates: check bit 0 of
+the fill write queue's two entries, an XOR tree over the fill word in
+another order. In run 13 the ECO kept the release's tree, and sign-off's
+equivalence check left both registers undecided against the patched
+synthesis. The step 3_copies (flow/eco1/copies.tcl) copies these cones
+whole, down to registers and ports, with a buffer at each release register
+that they read, after the placement and its repair, so that the rest of
+the stage does not depend on them; the release gates that they replace
+are removed as gates without loads.
+

@@ -69,8 +69,8 @@ ECO1_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist, \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
-.PHONY: eco1-cones
-eco1-cones: $(ECO1)/cones/cones.txt
+.PHONY: eco1-cone-search
+eco1-cone-search: $(ECO1)/cones/search/cones.txt
 
 # Both netlists are simulated with scan_en low, and scan_out, which the
 # layout adds, is left out
@@ -84,12 +84,32 @@ ECO1_COMPARE = python3 flow/eco1/cones.py $(addprefix --liberty ,$(ECO1_LIBERTY)
 ECO1_PROOF_JOBS    ?= 8
 ECO1_PROOF_SECONDS ?= 300
 
-$(ECO1)/cones/cones.txt: $(call eco1_release,$(RESULTS)/6_final.v) \
+# The search, which wrote eco/l2p_eco1_cones.txt in run 13. Its candidate
+# order followed Python's string hashing until the seed was fixed here, so
+# its lists differed from run to run; the layout steps read the kept list.
+$(ECO1)/cones/search/cones.txt: $(call eco1_release,$(RESULTS)/6_final.v) \
   $(call eco1_stamp,$(ECO1)/synth/l2p_top.v flow/eco1/cones.py)
 	mkdir -p $(dir $@)
-	$(ECO1_COMPARE) --jobs $(ECO1_PROOF_JOBS) --proof-seconds $(ECO1_PROOF_SECONDS) --release $(RESULTS)/6_final.v --patched $(ECO1)/synth/l2p_top.v \
-	  --cones $@.tmp --report $(ECO1)/cones/report.txt | grep -v "^new "
-	mv $@.tmp.nets $(ECO1)/cones/nets.txt
+	PYTHONHASHSEED=0 $(ECO1_COMPARE) --jobs $(ECO1_PROOF_JOBS) --proof-seconds $(ECO1_PROOF_SECONDS) \
+	  --release $(RESULTS)/6_final.v --patched $(ECO1)/synth/l2p_top.v \
+	  --cones $@.tmp --report $(dir $@)report.txt | grep -v "^new "
+	mv $@.tmp.nets $(dir $@)nets.txt
+	mv $@.tmp $@
+
+# The cone list of the ECO, kept in eco/
+$(ECO1)/cones/cones.txt: $(call eco1_stamp,eco/l2p_eco1_cones.txt)
+	mkdir -p $(dir $@)
+	cp eco/l2p_eco1_cones.txt $@
+
+# Whole copies of the cones that eco/l2p_eco1_whole.txt names, which the
+# step 3_copies adds after the placement (flow/eco1/copies.tcl)
+$(ECO1)/cones/copies.txt: $(call eco1_release,$(RESULTS)/6_final.v) \
+  $(call eco1_stamp,$(ECO1)/synth/l2p_top.v flow/eco1/cones.py eco/l2p_eco1_whole.txt)
+	mkdir -p $(dir $@)
+	PYTHONHASHSEED=0 $(ECO1_COMPARE) --whole eco/l2p_eco1_whole.txt \
+	  --release $(RESULTS)/6_final.v --patched $(ECO1)/synth/l2p_top.v \
+	  --cones $@.tmp --report $(ECO1)/cones/copies_report.txt
+	rm -f $@.tmp.nets
 	mv $@.tmp $@
 
 # ----------------------------------------------------------------------------
@@ -126,6 +146,16 @@ ECO1_DENSITY     ?= 0.8
 # Width of the soft blockages along the SRAMs' edges, in um
 ECO1_MACRO_BAND  ?= 100
 
+# Rounds of the routed repair (flow/eco1/repair.tcl), each a repair, a
+# route of what it changed and an extraction: up to ECO1_REPAIR_ROUNDS
+# until setup meets ECO1_SETUP_MARGIN, and up to ECO1_BACK_ROUNDS more once
+# the shifted release cells are back in their places. Run 14's rounds
+# gained 30 to 70 ps each after the second, and the release's count of
+# four left -0.09 ns, then -0.04 ns after the one round that followed the
+# cells' return.
+ECO1_REPAIR_ROUNDS ?= 8
+ECO1_BACK_ROUNDS   ?= 4
+
 # Setup margin of the repair at the placement's parasitics, once the new
 # flops have their clock (flow/eco1/clock_scan.tcl). The ECO's new nets
 # route longer than the estimate foretells: in run 13's first pass 1.28
@@ -153,18 +183,21 @@ $(ECO1_LAYOUT)/$(1).odb: $(if $(filter $(ECO1_START),$(2)),$(call eco1_release,$
 	mkdir -p $(ECO1_LAYOUT)
 	rm -f $$@ $(ECO1_LAYOUT)/$(1)_drc.rpt
 	. ./$(ECO1)/flow.env && ECO1_INPUT=$(2) ECO1_OUTPUT=$$@ ECO1_CONES=$(ECO1)/cones/cones.txt \
+	  ECO1_COPIES=$(ECO1)/cones/copies.txt \
 	  ECO1_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS) ECO1_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) \
 	  ECO1_LATE=$(ECO1_LATE) ECO1_LATE_WINDOW=$(ECO1_LATE_WINDOW) ECO1_DENSITY=$(ECO1_DENSITY) \
 	  ECO1_MACRO_BAND=$(ECO1_MACRO_BAND) ECO1_PLACE_MARGIN=$(ECO1_PLACE_MARGIN) \
+	  ECO1_REPAIR_ROUNDS=$(ECO1_REPAIR_ROUNDS) ECO1_BACK_ROUNDS=$(ECO1_BACK_ROUNDS) \
 	  $$(call layout_script,flow/eco1/$(3).tcl) > $(ECO1_LAYOUT)/$(1).log 2>&1 \
 	  || { grep -h "ERROR" $(ECO1_LAYOUT)/$(1).log; tail -n 5 $(ECO1_LAYOUT)/$(1).log; rm -f $$@; exit 1; }
 	grep -h "ECO-0[0-9]*[0-9]\] " $(ECO1_LAYOUT)/$(1).log | cut -c1-160 | tail -n 24
 endef
 
-$(eval $(call eco1_step,1_cones,$(ECO1_START),cones,$(ECO1)/cones/cones.txt))
-$(eval $(call eco1_step,2_place,$(ECO1_LAYOUT)/1_cones.odb,place,flow/layer_rc.tcl constraints/l2p_func.sdc))
+$(eval $(call eco1_step,1_cones,$(ECO1_START),cones,$(ECO1)/cones/cones.txt flow/eco1/cone_list.tcl))
+$(eval $(call eco1_step,2_place,$(ECO1_LAYOUT)/1_cones.odb,place,flow/eco1/settle.tcl flow/layer_rc.tcl constraints/l2p_func.sdc))
 $(eval $(call eco1_step,3_clock_scan,$(ECO1_LAYOUT)/2_place.odb,clock_scan,$(ECO1)/cones/cones.txt flow/layer_rc.tcl constraints/l2p_func.sdc))
-$(eval $(call eco1_step,4_route,$(ECO1_LAYOUT)/3_clock_scan.odb,route,))
+$(eval $(call eco1_step,3_copies,$(ECO1_LAYOUT)/3_clock_scan.odb,copies,$(ECO1)/cones/copies.txt flow/eco1/cone_list.tcl flow/eco1/settle.tcl))
+$(eval $(call eco1_step,4_route,$(ECO1_LAYOUT)/3_copies.odb,route,))
 $(eval $(call eco1_step,5_repair,$(ECO1_LAYOUT)/4_route.odb,repair,flow/layer_rc.tcl flow/scale_spef.py $(FLOW_FILES)))
 $(eval $(call eco1_step,6_antenna,$(ECO1_LAYOUT)/5_repair.odb,antenna,))
 $(eval $(call eco1_step,7_fill,$(ECO1_LAYOUT)/6_antenna.odb,fill,))
@@ -245,7 +278,7 @@ eco1-changes: $(ECO1)/final/l2p_top.odb $(call eco1_release,$(RESULTS)/6_final.o
 # ----------------------------------------------------------------------------
 .PHONY: eco1
 eco1: eco1-final eco1-compare eco1-except-check
-	head -n 12 $(ECO1)/cones/report.txt
+	head -n 12 $(ECO1)/cones/copies_report.txt
 
 # ----------------------------------------------------------------------------
 # Exceptions of the frozen layout
@@ -254,7 +287,8 @@ eco1: eco1-final eco1-compare eco1-except-check
 # the ECO's sign-off configuration. eco1-except writes them there, and
 # eco1-except-check fails while they are not this ECO's.
 ECO1_CONFIG  := signoff/l2p_eco1.toml
-ECO1_REMOVED  = $(ECO1_LAYOUT)/1_cones.removed $(ECO1_LAYOUT)/3_clock_scan.removed
+ECO1_REMOVED  = $(ECO1_LAYOUT)/1_cones.removed $(ECO1_LAYOUT)/3_clock_scan.removed \
+  $(ECO1_LAYOUT)/3_copies.removed
 
 .PHONY: eco1-except eco1-except-check
 eco1-except: $(ECO1_LAYOUT)/7_fill.odb

@@ -45,6 +45,31 @@ keep  = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 # The registers that the patch adds are new sinks on leaf nets of the
 # existing clock trees.
 except = [
+  "_099998_",
+  "_099999_",
+  "_100000_",
+  "_100001_",
+  "_100002_",
+  "_100003_",
+  "_100004_",
+  "_100005_",
+  "_100006_",
+  "_100007_",
+  "_100008_",
+  "_100009_",
+  "_100010_",
+  "_100011_",
+  "_100012_",
+  "_111300_",
+  "_111310_",
+  "_111311_",
+  "_111316_",
+  "_111317_",
+  "_111318_",
+  "_111319_",
+  "_111320_",
+  "_164049_",
+  "_164050_",
   "hold169377",
   "hold169389",
   "hold169585",

@@ -176,6 +176,11 @@ def pin_bits(pin, nets):
     return [(f"{pin}[{len(nets) - 1 - index}]", net) for index, net in enumerate(nets)]
 
 
+# A name against a pattern whose only wildcard is *: brackets are a bus's
+def named(name, pattern):
+    return re.fullmatch(".*".join(re.escape(part) for part in pattern.split("*")), name) is not None
+
+
 # Registers are paired by name without the suffix that synthesis gives them
 def register_key(name):
     return re.sub(r"\$_[A-Z0-9_]+_$", "", name)
@@ -469,6 +474,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=1, help="proofs run side by side")
     parser.add_argument("--proof-seconds", type=int, default=300,
                         help="time that the solver has for one proof; one that it does not finish is not proved")
+    parser.add_argument("--whole", help="file of registers (* as wildcard), one a line, # for comments: "
+                        "write only whole copies of their next-state cones, with names of their own")
     parser.add_argument("--compare", action="store_true",
                         help="only compare the two netlists: the release netlist is then the ECO's")
     arguments = parser.parse_args()
@@ -507,13 +514,36 @@ def main():
 
     new_registers = sorted(set(patched_registers) - set(release_registers))
     removed_registers = sorted(set(release_registers) - set(patched_registers))
+
+    # Whole copies: registers whose next state did not change, but whose
+    # cones the patched synthesis built from other gates. Their cones are
+    # copied down to registers, ports and constants, with no release net
+    # reused between, so that the layout holds the patched synthesis's
+    # gates there. Names start with eco1_w_, apart from the main list's.
+    prefix = "eco1_"
+    if arguments.whole:
+        prefix = "eco1_w_"
+        patterns = [line.split("#", 1)[0].strip() for line in open(arguments.whole)]
+        patterns = [item for item in patterns if item]
+        whole = {}
+        for item in patterns:
+            found = [key for key in patched_points
+                     if key[0] == "register" and key[2] == "D" and named(key[1], item)]
+            if not found:
+                sys.exit(f"cones: {item} names no register of the patched netlist")
+            for key in found:
+                if key[1] not in release_registers:
+                    sys.exit(f"cones: {key[1]} is new, so its cone is copied anyway")
+                whole[key] = patched_points[key]
+        new_registers = []
+        removed_registers = []
     # An input is changed where the values differ, or where its cone reads a
     # register that only one netlist has. Random values seldom meet a wide
     # decode, so the second rule finds most of what reads new registers.
     reads_new = patched.reach([patched_registers[key] for key in new_registers])
     reads_removed = release.reach([release_registers[key] for key in removed_registers])
     changed = {}
-    for key, (owner, net) in sorted(patched_points.items()):
+    for key, (owner, net) in sorted(patched_points.items()) if not arguments.whole else []:
         kind, name, pin = key
         if kind == "register" and name in new_registers:
             continue
@@ -522,8 +552,10 @@ def main():
         release_net = release_points[key][1]
         if patched.value(net) != release.value(release_net) or net in reads_new or release_net in reads_removed:
             changed[key] = (owner, net)
+    if arguments.whole:
+        changed = whole
     for key in sorted(set(release_points) - set(patched_points)):
-        if key[0] == "register" and key[1] not in removed_registers:
+        if key[0] == "register" and key[1] not in removed_registers and not arguments.whole:
             sys.exit(f"cones: {' '.join(key)} is gone from the patched netlist")
 
     # Only a register's data input may change: clocks and resets belong to
@@ -534,7 +566,7 @@ def main():
 
     # Nets of the release's gates by their value, for the cones to reuse
     reusable = {}
-    for net, (name, pin) in release.driver.items():
+    for net, (name, pin) in release.driver.items() if not arguments.whole else []:
         if release.source_of(net) is not None:
             continue
         reusable.setdefault(release.value(net), []).append((name, pin, net))
@@ -625,7 +657,7 @@ def main():
     release_endpoint_nets = {}
     for key, (owner, net) in release_points.items():
         release_endpoint_nets.setdefault(net, []).append(key)
-    open_points = {key for key in changed if key[0] == "register"}
+    open_points = {key for key in changed if key[0] == "register" and not arguments.whole}
     fixed = set()
     substitutions = []
     candidates = list(release.fanin([release_points[key][1] for key in open_points]))
@@ -677,13 +709,19 @@ def main():
 
     def tap(name, pin):
         if (name, pin) not in taps:
-            taps[(name, pin)] = f"eco1_tap_{len(taps)}"
+            taps[(name, pin)] = f"{prefix}tap_{len(taps)}"
             lines.append(f"gate {taps[(name, pin)]} sg13g2_buf_1 A {{pin {name} {pin}}} X {{new {taps[(name, pin)]}_net}}")
         return f"new {taps[(name, pin)]}_net"
 
     def reference(net):
-        """A cone's net as the layout script names it, copying gates as needed."""
+        """A cone's net as the layout script names it, copying gates as needed;
+        whole copies reuse no release net."""
         source = patched.source_of(net)
+        if source is None and arguments.whole:
+            if net not in new_nets:
+                new_nets[net] = f"{prefix}net_{len(new_nets)}"
+                copy_gate(*patched.driver[net])
+            return f"new {new_nets[net]}"
         if source is None:
             value = patched.value(net)
             found = reuse(net, value)
@@ -692,18 +730,18 @@ def main():
             found = reuse(net, ~value & patched.mask)
             if found:
                 if found not in inverters:
-                    inverters[found] = f"eco1_inv_{len(inverters)}"
+                    inverters[found] = f"{prefix}inv_{len(inverters)}"
                     lines.append(f"gate {inverters[found]} sg13g2_inv_1 A {{pin {found[0]} {found[1]}}} "
                                  f"Y {{new {inverters[found]}_net}}")
                 return f"new {inverters[found]}_net"
             if net not in new_nets:
-                new_nets[net] = f"eco1_net_{len(new_nets)}"
+                new_nets[net] = f"{prefix}net_{len(new_nets)}"
                 copy_gate(*patched.driver[net])
             return f"new {new_nets[net]}"
         kind = source[0]
         if kind == "const":
             tie_count[0] += 1
-            tie = f"eco1_tie_{tie_count[0]}"
+            tie = f"{prefix}tie_{tie_count[0]}"
             cell = "sg13g2_tiehi" if source[1] == "1" else "sg13g2_tielo"
             pin = "L_HI" if source[1] == "1" else "L_LO"
             lines.append(f"gate {tie} {cell} {pin} {{new {tie}_net}}")
@@ -714,7 +752,7 @@ def main():
             if source[2] == "Q_N" and key in release_registers:
                 found = (name, "Q")
                 if found not in inverters:
-                    inverters[found] = f"eco1_inv_{len(inverters)}"
+                    inverters[found] = f"{prefix}inv_{len(inverters)}"
                     lines.append(f"gate {inverters[found]} sg13g2_inv_1 A {{pin {name} Q}} Y {{new {inverters[found]}_net}}")
                 return f"new {inverters[found]}_net"
             if key in release_registers:
@@ -726,10 +764,10 @@ def main():
 
     def copy_gate(name, out_pin):
         cell_name, pins = patched.netlist.instances[name]
-        gate_name = f"eco1_{len(gates)}"
+        gate_name = f"{prefix}{len(gates)}"
         gates.append(gate_name)
         for pin, nets in pins.items():
-            if pin not in cells[cell_name].outputs and nets[0] not in new_nets:
+            if pin not in cells[cell_name].outputs and nets[0] not in new_nets and not arguments.whole:
                 prefetch(nets[0])
         parts = []
         for pin, nets in pins.items():
@@ -737,7 +775,7 @@ def main():
                 if nets and nets[0] in new_nets:
                     parts.append(f"{pin} {{new {new_nets[nets[0]]}}}")
                 elif nets and not nets[0].startswith("const:"):
-                    new_nets[nets[0]] = f"eco1_net_{len(new_nets)}"
+                    new_nets[nets[0]] = f"{prefix}net_{len(new_nets)}"
                     parts.append(f"{pin} {{new {new_nets[nets[0]]}}}")
             else:
                 parts.append(f"{pin} {{{reference(nets[0])}}}")
@@ -767,7 +805,7 @@ def main():
             targets.append(("port", owner, net))
         else:
             targets.append((instance, pin, net))
-    for _, _, net in targets:
+    for _, _, net in targets if not arguments.whole else []:
         prefetch(net)
     for instance, pin, net in targets:
         lines.append(f"connect {instance} {pin} {{{reference(net)}}}")

@@ -29,66 +29,7 @@ proc is_flop {inst} {
 # in fixed keep their places.
 set places {}
 
-proc settle {fixed} {
-  global new_insts places is_new
-  for {set round 0} {$round < 60} {incr round} {
-    set next {}
-    foreach inst $new_insts {
-      if {[dict exists $fixed $inst]} {
-        dict set next $inst [dict get $places $inst]
-        continue
-      }
-      set xs 0
-      set ys 0
-      set count 0
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-        if {[llength [$net getITerms]] > 40} continue
-        set weight [expr {[$iterm isOutputSignal] ? 3 : 1}]
-        foreach other [$net getITerms] {
-          set peer [$other getInst]
-          if {$peer eq $inst} continue
-          if {[dict exists $is_new $peer]} {
-            if {![dict exists $places $peer]} continue
-            lassign [dict get $places $peer] x y
-          } else {
-            lassign [center $peer] x y
-          }
-          incr xs [expr {$weight * $x}]
-          incr ys [expr {$weight * $y}]
-          incr count $weight
-        }
-        foreach bterm [$net getBTerms] {
-          set box [$bterm getBBox]
-          incr xs [expr {$weight * ([$box xMin] + [$box xMax]) / 2}]
-          incr ys [expr {$weight * ([$box yMin] + [$box yMax]) / 2}]
-          incr count $weight
-        }
-      }
-      if {$count} {
-        dict set next $inst [list [expr {$xs / $count}] [expr {$ys / $count}]]
-      } elseif {[dict exists $places $inst]} {
-        dict set next $inst [dict get $places $inst]
-      }
-    }
-    set places $next
-  }
-}
-
-proc put_at_places {} {
-  global new_insts places
-  set core [[ord::get_db_block] getCoreArea]
-  foreach inst $new_insts {
-    if {![dict exists $places $inst]} continue
-    lassign [dict get $places $inst] x y
-    set master [$inst getMaster]
-    set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
-    set y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-  }
-}
+source [file join [file dirname [info script]] settle.tcl]
 
 settle {}
 
@@ -367,14 +308,7 @@ remove_fillers
 set unplaced [llength [lmap inst $new_insts { if {[dict exists $places $inst]} continue; set inst }]]
 if {$unplaced} { utl::error ECO 201 "$unplaced new cells connect to nothing placed" }
 
-set held {}
-foreach inst [$block getInsts] {
-  if {[dict exists $is_new $inst]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
+set held [lock_others]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.2
 set_global_routing_layer_adjustment Metal3 0.2
@@ -431,12 +365,6 @@ detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement
 
-set moved 0.0
-foreach inst $new_insts {
-  lassign [dict get $places $inst] x y
-  lassign [center $inst] placed_x placed_y
-  set moved [expr {max($moved, abs($placed_x - $x) + abs($placed_y - $y))}]
-}
-utl::info ECO 210 [format "%d new cells placed, %.1f um at most from their start places" [llength $new_insts] [microns $moved]]
+utl::info ECO 210 [format "%d new cells placed, %.1f um at most from their start places" [llength $new_insts] [largest_move]]
 
 save

@@ -161,11 +161,19 @@ proc electrical_misses {} {
   expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
 }
 
-for {set round 1} {$round <= $::env(L2P_ECO_ROUNDS)} {incr round} {
+# Rounds go on until setup meets the repair's margin, which sign-off's
+# timing needs: it read 15 ps less than this step's in run 13. In run 14
+# the rounds gained 30 to 70 ps each to the last of the release's four,
+# which ended at -0.09 ns, so the ECO has a count of its own.
+set margin [expr {$::env(ECO1_SETUP_MARGIN) * 1e-9}]
+proc repaired {} {
+  expr {[sta::worst_slack -max] >= $::margin && [sta::worst_slack -min] >= 0 && ![electrical_misses]}
+}
+for {set round 1} {$round <= $::env(ECO1_REPAIR_ROUNDS)} {incr round} {
   eco_round $layout_dir $functional
   slack_report "layout after repair round $round"
   utl::info ECO 508 "[electrical_misses] pins over their limits of slew, load or fanout"
-  if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && ![electrical_misses]} break
+  if {[repaired]} break
 }
 
 # ----------------------------------------------------------------------------
@@ -176,16 +184,23 @@ for {set round 1} {$round <= $::env(L2P_ECO_ROUNDS)} {incr round} {
 # placement moves the new cells that stand in the way, the nets of every
 # cell that moved are routed again, and a round of repair follows if
 # timing then misses.
+# A release gate that the whole copies' step took out has no place to keep.
+set gone 0
 foreach line [read_list [file join $layout_dir 3_clock_scan.moved]] {
   lassign $line name x y
+  if {[$block findInst $name] eq "NULL"} {
+    incr gone
+    continue
+  }
   dict set home $name [list $x $y]
 }
+if {$gone} { utl::info ECO 512 "$gone shifted release cells were removed since, and have no place to go back to" }
 if {[dict size $home]} {
   eco_round $layout_dir {}
   slack_report "layout with [dict size $home] release cells back in place"
-  if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || [electrical_misses]} {
+  for {set back 1} {$back <= $::env(ECO1_BACK_ROUNDS) && ![repaired]} {incr back} {
     eco_round $layout_dir $functional
-    slack_report "layout after a round of repair with the release cells in place"
+    slack_report "layout after round $back of repair with the release cells in place"
   }
 }
 set astray 0
@@ -228,7 +243,7 @@ if {[electrical_misses]} {
   utl::error ECO 509 "[electrical_misses] pins are over their limits of slew, load or fanout after the ECO"
 }
 if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
-  utl::error ECO 506 "functional slack is negative after [expr {$round - 1}] rounds of repair"
+  utl::error ECO 506 "functional slack is negative after the rounds of repair"
 }
 
 set changed_nets {}
