@@ -326,3 +326,16 @@ eco1-picture: doc/images/l2p_eco1_routed.png
 doc/images/l2p_eco1_routed.png: $(ECO1)/final/l2p_top.def flow/picture.tcl
 	L2P_ROUTED=1 L2P_DEF=$< L2P_IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl \
 	  > $(ECO1)/final/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Hand-off views of release 1.1
+# ----------------------------------------------------------------------------
+# The views of flow/handoff.mk, made from the ECO's final database into a
+# folder of their own, so that release 1.0's stay as they are
+ECO1_HANDOFF ?= $(ECO1)/handoff
+
+.PHONY: eco1-handoff
+eco1-handoff: $(ECO1)/final/l2p_top.gds
+	$(MAKE) --no-print-directory handoff HANDOFF=$(ECO1_HANDOFF) FINAL=$(ECO1_VARIANT_RESULTS)/6_final \
+	  SIGNED_GDS=$(ECO1)/final/l2p_top.gds \
+	  HANDOFF_RUN="build/eco1, commit $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)"

@@ -4,10 +4,12 @@
 # Every view comes from the final database after the ECO. Nothing here starts
 # a layout stage, so a missing database stops the target.
 
-HANDOFF      := $(BUILD)/handoff
+# Release 1.1 sets the first three to the ECO's own (flow/eco1.mk)
+HANDOFF      ?= $(BUILD)/handoff
+FINAL        ?= $(RESULTS)/6_final
+SIGNED_GDS   ?= $(BUILD)/final/l2p_top.gds
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_WORK := $(HANDOFF)/work
-FINAL        := $(RESULTS)/6_final
 
 # The signed-off database, named in the tables
 HANDOFF_RUN ?= $(CHECK_RUN)
@@ -79,8 +81,8 @@ handoff: handoff-gds handoff-lef handoff-liberty handoff-netlist handoff-spef ha
 handoff-gds: $(HANDOFF)/l2p_top.gds
 
 $(HANDOFF)/l2p_top.gds: $(FINAL).gds | $(HANDOFF_LOGS)
-	cmp $(BUILD)/final/l2p_top.gds $<
-	cp $(BUILD)/final/l2p_top.gds $@
+	cmp $(SIGNED_GDS) $<
+	cp $(SIGNED_GDS) $@
 
 # ----------------------------------------------------------------------------
 # LEF
