@@ -431,6 +431,13 @@ Addr  Name              Access Counts
 Addresses 0x09 to 0x0B answered with code 3 before release 1.1, and the
 first unknown address is now 0x0C. The firmware may read the three
 registers at any time and clear them by a write, as the other counters.
-The hand-off views of release 1.1 are not built yet, because its ECO stage
-has not produced a routed database (runs/11_eco1_first_trial.rst). Until
-then the views of section 7 are those of release 1.0.
+make eco1-handoff writes the views of section 7 for release 1.1 into
+build/eco1/handoff/, from the ECO's final database, with the same targets
+and checks. In run 14 (commit e3959e3) every check passed: the models read
+back within 0.005 ns of the block at both corners, the SPEF matched the
+flow's extraction on all 165,175 nets, the netlists held 164,132 cells
+(327,767 with supplies, as in the DEF) and 16 whole scan chains, and the
+PHY view kept at least 4.21 ns of fill margin and 0.206 ns early and 0.434
+ns late of write-back margin. Core_clk's insertion delay in the slow model
+is 2.320 to 2.843 ns; the port timing of release 1.0 (section 6) holds for
+1.1 within a few ps (runs/14_handoff_excerpt.txt).
