@@ -15,3 +15,19 @@ l2p,setup_slack_ns,0.112229
 l2p,synth_cells,105467
 l2p,timed_endpoints,55492
 l2p,wire_length_um,1.22302e+07
+l2p_eco1,bench_hit_latency_cycles,6
+l2p_eco1,bench_hit_lookups_per_kcycle,4000
+l2p_eco1,cell_area_um2,2.33369e+06
+l2p_eco1,core_area_um2,5.91591e+06
+l2p_eco1,die_area_um2,6.23161e+06
+l2p_eco1,excepted_endpoints,214
+l2p_eco1,exceptions,16
+l2p_eco1,hold_slack_ns,0.055132
+l2p_eco1,max_delays_ns,7.692
+l2p_eco1,multicycles,-1
+l2p_eco1,period_ns,7.692
+l2p_eco1,power_mw,125.859
+l2p_eco1,setup_slack_ns,0.036398
+l2p_eco1,synth_cells,107185
+l2p_eco1,timed_endpoints,55968
+l2p_eco1,wire_length_um,1.27689e+07
