@@ -488,3 +488,41 @@ cycle by cycle, and the plan was changed before the RTL and the bench.
        953, and the longest shift grows by 9 cycles.
      - The ECO's scan step (every new flop in a chain) and the scan
        shift simulation of the ECO's database.
+
+Findings of the ECO's runs
+--------------------------
+
+These were found in the ECO stage's runs, after the patch, and not in the
+review above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R34
+     - Sign-off's equivalence check left the next states of
+       u_map_cache.g_fillq[0].code[0] and g_fillq[1].code[0] undecided
+       (run 13): the patched synthesis built their parity as an XOR tree
+       of another order, and the ECO, which found their values unchanged,
+       kept the release's tree.
+     - serious
+     - Their cones are copied whole from the patched synthesis after the
+       placement (eco/l2p_eco1_whole.txt, step 3_copies), and the 25
+       release gates that they replace are removed and listed.
+     - Sign-off's equiv on the ECO, 6 of 6 items in run 14, and the own
+       equivalence check of the final netlist.
+   * - R35
+     - The cone search took its candidates in an order that followed
+       Python's string hashing, so each run wrote another cone list, and
+       the ECO's routed timing followed the list: -0.44 ns with one,
+       met with run 13's.
+     - serious
+     - The layout reads run 13's list, kept as eco/l2p_eco1_cones.txt;
+       the search runs with a fixed hash seed for comparison only.
+     - Two builds of run 14 gave the same SHA-256 for the databases of
+       steps 1 to 4; make signoff on a clean checkout rebuilt the stage.

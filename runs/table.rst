@@ -49,6 +49,9 @@ tB    (11)     global route                                       199
 11    c53a687  ECO 1, route open                                            1,688
 12    f9f3752  ECO 1 repair (12)  -12.32      -534.72     +0.04             0
 13    9bd83ea  ECO 1, GDS (13)    +0.045 (7)  0.00        +0.056            0
+14a   (14)     ECO 1 repair       -0.44                   +0.08             0
+14b   (14)     ECO 1 repair       -0.04                   +0.08             0
+14    48203a5  GDS, SIGNOFF PASS  +0.036 (7)  0.00        +0.055            0       2,333,687
 ====  =======  =================  ==========  ==========  ======  ========  ======  ===============
 
 (1) All of it in the write-back output window against wb_clk_out, which
@@ -93,5 +96,13 @@ changed nets; the stage stopped there.
 with sign-off's timing of the ECO's final database; hold is the shift
 mode's at the fast corner. The ECO's cell area was not read out.
 
-runs/signoff.csv is written by the sign-off command's --record run of run
-10 and holds the figures that later runs are compared with.
+(14) ECO 1 on run 10's database (runs/14_eco1_whole_copies.rst). 14a:
+the whole copies in the cone search's list, stopped after the routed
+repair; 14b: run 13's cone list with the copies after placement, and the
+release's four rounds of repair, stopped; both with the stage's own
+timing. Row 14 is sign-off's record run of signoff/l2p_eco1.toml on the
+ECO's final database (hold: wb_valid in shift mode at the fast corner).
+
+runs/signoff.csv is written by the sign-off command's --record runs: of
+run 10 for l2p and of run 14 for l2p_eco1. It holds the figures that later
+runs are compared with.

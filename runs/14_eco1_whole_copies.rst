@@ -1,0 +1,167 @@
+.. ============================================================================
+.. 14_eco1_whole_copies.rst : ECO 1, the undecided registers and release 1.1
+.. ============================================================================
+
+Run 14: ECO 1 with whole copies of two cones, and release 1.1
+=============================================================
+
+Run 14 takes on the two failures of run 13's sign-off run of
+signoff/l2p_eco1.toml: equiv left two registers undecided, and the record
+had no row for l2p_eco1. The ECO stage ran as `make eco1-final` in the
+working checkout at 6 layout threads, on release 1.0's final database of
+run 13 (the same SHA-256 as the clean build), at the commits named below.
+
+The undecided registers
+-----------------------
+
+u_map_cache.g_fillq[0].code[0] and g_fillq[1].code[0] are check bit 0 of
+the fill write queue's two entries: the SEC-DED encoder's parity over the
+fill word, which the patch does not touch. Their fan-in cones, read from
+the netlists with a script of this run (not committed):
+
+======================================= ===== =========================================
+Netlist                                 Gates XNOR2, XOR2, inverters, buffers
+======================================= ===== =========================================
+release 1.0, synthesis                  197   118, 15, 29, 14
+patched RTL, synthesis                  198   108, 15, 47, 7
+release 1.0, final layout               186   118, 15, 12, 17
+ECO 1 of run 13, final layout           186   the same gates as release 1.0's
+======================================= ===== =========================================
+
+The patched synthesis built the same parity as an XOR tree of another
+order. The cone search judged the registers unchanged (their values agree
+on every pattern), so the ECO kept the release's tree, and sign-off's
+equivalence check, which compares the ECO's netlist with the patched
+synthesis, could not tie two unlike XOR trees of 96 inputs within its
+limits. The placement repair's message about rebuilt cones (RSZ-9903) was
+not the cause: the ECO's cones of these registers equal release 1.0's.
+
+The fix copies these two cones whole from the patched synthesis (198 gates
+and a buffer at each of the 96 release registers that they read), so that
+the layout holds the patched synthesis's gates there; the release gates
+that they replace have no loads left and are removed.
+eco/l2p_eco1_whole.txt names the registers, with the reason.
+
+First attempt: the copies in the cone list
+------------------------------------------
+
+With the copies in the cone search's list (cones.py gained the option,
+not kept in that form), the stage placed 2,427 new cells, the repair at
+placement ended at -0.326 ns as in run 13, and the routed repair went
+-1.28, -0.61, -0.41, -0.44 ns over its four rounds and stopped there; one
+shifted release cell did not go back (ECO-0510). The worst path ran from
+the stage-1 register of lane 1 through the slot match into the
+PREFETCH_HITS counter (u_config.prefetch_count[38]), with new weak gates
+(sg13g2_and2_1, sg13g2_a221oi_1) at long wires.
+
+That list differed from run 13's beyond the copies: 24 of its lines
+before the copies were other choices. The search takes its candidates
+from sets whose order follows Python's string hashing, which is seeded
+anew in every run, so every run of the search gives another list that
+passes the same random comparison, and the ECO's timing followed the list.
+
+The cone list kept, the copies after the placement
+--------------------------------------------------
+
+Commit 48203a5:
+
+- eco/l2p_eco1_cones.txt is run 13's cone list, kept as the ECO's patch;
+  the layout steps read it. `make eco1-cone-search` runs the search with a
+  fixed hash seed into build/eco1/cones/search/. It gave the same counts
+  as run 13 (18 changed registers, 1,548 gates copied, 66 inverters, 295
+  buffers, 121 constants) and a list that differs from the kept one in 90
+  lines.
+- a new step, 3_copies (flow/eco1/copies.tcl), adds the whole copies
+  (flow/eco1/cones.py --whole) after the placement and its repair: each
+  copied cell starts at the centroid of its pins and is legalized with
+  every other cell locked. The placement and the clock and scan step then
+  do not depend on the copies.
+- the routed repair has rounds of its own: up to 8 until setup meets the
+  repair's margin of 0.02 ns, and up to 4 more once the shifted release
+  cells are back (ECO1_REPAIR_ROUNDS, ECO1_BACK_ROUNDS). Release 1.0's
+  count of four stopped the first pass at -0.09 ns.
+
+Steps 1 to 3 then gave run 13's figures again (2,133 new cells placed; 830
+cells added and 31 release cells shifted at the clock and scan step), and
+a second build after the edits of settle.tcl gave the same SHA-256 for
+1_cones, 2_place, 3_clock_scan, 3_copies and 4_route (279f801bbb0b,
+4c712b3e7d1d, 1f54a5ca261a, 739cf60c9a27, 98f50b600c5c).
+
+=============================================== ===========================
+Step                                            Result
+=============================================== ===========================
+cones (kept list)                               119 registers and 2,030
+                                                gates added, 2 removed
+placement                                       2,133 new cells
+clock and scan, repair at placement (1.2 ns)    830 cells added, 31 release
+                                                cells shifted, -0.326 ns
+whole copies                                    294 cells, 112 um at most
+                                                from their start places;
+                                                25 release cells removed
+route of the changed nets                       3,688 nets, 0 markers
+routed repair, rounds 1 to 6                    -1.46 before; -0.43, -0.13,
+                                                -0.16, -0.09, -0.15, +0.03
+31 release cells back, one round                +0.02 ns; hold +0.08 ns
+shift-mode hold, fast                           +0.098 ns
+antennas, fill                                  0 violations, 0 markers
+=============================================== ===========================
+
+Figures are this step's own timing at sign-off's corners, extracted.
+
+The ECO's database against release 1.0's
+----------------------------------------
+
+Own scripts on the final database of the working checkout (commit e3959e3,
+the stage of 48203a5), each of which passed:
+
+================================= ======================= ======================
+Figure                            Release 1.0 (run 10)    ECO 1 (run 14)
+================================= ======================= ======================
+cells without fill                162,438                 166,006
+cells added, removed, resized     -                       3,599, 31, 0
+cells moved                       -                       0
+worst setup, own timing, slow     +0.101 ns               +0.022 ns
+worst hold, own timing, fast      +0.077 ns               +0.078 ns
+core_clk insertion / skew, slow   2.864 / 0.511 ns        2.864 / 0.506 ns
+fill_clk insertion, slow          0.986 ns                0.986 ns
+fill lane spread, slow / fast     0.067 / 0.028 ns        0.067 / 0.028 ns
+write-back skew, slow             -0.234 to -0.040 ns     -0.234 to -0.040 ns
+utilization after routing         74.3%                   75.0%
+scan shift, 16 chains             0 mismatches            0 mismatches
+================================= ======================= ======================
+
+make eco1-changes counts 3,599 cells added (sign-off's frozen check:
+3,598), 31 removed (2 by the cone list, 4 hold buffers of scan links at
+the clock and scan step, 25 gates of the replaced XOR trees), none
+resized and none moved; of the release's nets, 6,590 were routed anew,
+3,598 nets are new and 31 gone. make eco1-compare found 0 of 45,363
+inputs different over 16,384 patterns, and the own equivalence check of
+the final netlist against the patched synthesis ended EQUIVALENT.
+
+The ten worst setup endpoints of the ECO (make eco1-paths) are the miss
+table's query result (+0.022 ns at bit 26, a path of release 1.0 that was
+not among its ten worst, at +0.177 ns or more; why it lost that slack was
+not read) and the counters of PREFETCH_HITS
+and PREFETCH_FETCHES (+0.033 to +0.104 ns); release 1.0's were the fill
+engine's beat data (+0.101 ns) and the banks' read registers. Hold is
+unchanged at the fill ring's address pin.
+
+Sign-off
+--------
+
+`signoff run signoff/l2p_eco1.toml --record -j 12` on that database:
+SIGNOFF PASS, 30 checks passed (lock, equiv, rtl, frozen, slack, drc and
+lvs among them), in 29 min 24 s; the record's 16 figures went to
+runs/signoff.csv (commit 3992e53). Setup +0.036 ns (slow, functional:
+query_result[26]), hold +0.074 ns (fast, functional), shift-mode hold
++0.098 ns at the registers and +0.055 ns at wb_valid; frozen: 0 changes
+of pins, pin order, outline, placement and clock tree beyond the 31
+removed cells and 137 new sinks that it lists; cells_moved 0. Excerpt:
+runs/14_eco1_record_excerpt.txt.
+
+Hand-off views
+--------------
+
+`make eco1-handoff` (commit e3959e3) built every view of release 1.1 into
+build/eco1/handoff/ and passed its checks (runs/14_handoff_excerpt.txt;
+integration notes, section 8).
