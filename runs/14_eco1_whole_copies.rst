@@ -139,12 +139,20 @@ inputs different over 16,384 patterns, and the own equivalence check of
 the final netlist against the patched synthesis ended EQUIVALENT.
 
 The ten worst setup endpoints of the ECO (make eco1-paths) are the miss
-table's query result (+0.022 ns at bit 26, a path of release 1.0 that was
-not among its ten worst, at +0.177 ns or more; why it lost that slack was
-not read) and the counters of PREFETCH_HITS
+table's query result (+0.022 ns at bit 26) and the counters of PREFETCH_HITS
 and PREFETCH_FETCHES (+0.033 to +0.104 ns); release 1.0's were the fill
 engine's beat data (+0.101 ns) and the banks' read registers. Hold is
 unchanged at the fill ring's address pin.
+
+The path to query_result[26], read in both databases at the slow corner
+with the extraction scaled as the own reports do: in release 1.0 its worst
+starts at lane 0's stage-1 register and meets setup by +0.866 ns. In the
+ECO it starts at lane 2's (fields[50]) and runs through _092863_
+(sg13g2_inv_8, 0.214 pF) and _092986_ (0.173 pF), then rebuffer49157
+(sg13g2_inv_1, 0.41 ns) and a sg13g2_nand4_1 at a slew of 0.5 ns, all
+release cells; the last 20 gates are the same in both. The stage-1 fields
+feed the ECO's hit logic through its taps, so these nets carry new loads
+and wires, but which of them slowed the path was not separated.
 
 Sign-off
 --------
