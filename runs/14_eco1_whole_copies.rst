@@ -173,3 +173,41 @@ Hand-off views
 `make eco1-handoff` (commit e3959e3) built every view of release 1.1 into
 build/eco1/handoff/ and passed its checks (runs/14_handoff_excerpt.txt;
 integration notes, section 8).
+
+Extra DRC rules
+---------------
+
+`signoff run signoff/l2p_eco1_extra_drc.toml --only drc -j 6` on the GDS
+of that database ran 862 rules of the kit's deck (590 without the extra
+rules) in 81 minutes: no marker, and the GDS held to the database
+(runs/14_eco1_extra_drc_excerpt.txt). Density was not checked.
+
+Release run
+-----------
+
+`signoff run signoff/l2p_eco1.toml --release -j 12` on the same database,
+after the record: SIGNOFF PASS, 31 checks passed, the record's 18 figures
+among them, in 27 min 52 s (runs/14_eco1_release_excerpt.txt).
+
+make signoff on a clean checkout
+--------------------------------
+
+`make signoff SIGNOFF_JOBS=10` on a clean clone of commit 3992e53 beside
+the project (so that sign-off's lock check compared the locked files)
+printed a pass on each of its 16 lines, SIGNOFF PASS l2p (30 passed) and
+SIGNOFF PASS l2p_eco1 (31 passed, the record's 18 figures among them),
+in 152 min 50 s of wall time. The run was paused by hand for 57 minutes
+in all, at a layout step and before the ECO's sign-off run began, so that
+the extra DRC rules and the release run in the working checkout never
+shared the memory with a sign-off run of the clone. Excerpt:
+runs/14_make_signoff_excerpt.txt.
+
+Release 1.0's databases in the clone have run 10's SHA-256 (5_1_grt
+56e8071bcd35, 5_route 25d1630e4e7c, 6_1_fill 38addb51164c, 6_final
+26b40f3b85af), and the ECO's have the working checkout's, for every step
+and for the final database and DEF (9b93704b472b and 0c7b967e7319); the
+GDS differs only in its header. The record and release runs above, made
+in the working checkout, therefore judged the clone's database.
+
+Release 1.1 is commit 3992e53, tagged l2p-1.1; the commits after it add
+records and documents only.

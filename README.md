@@ -16,13 +16,14 @@ whole sign-off run (30 checks, the record among them) and every own
 script, and `signoff run --release` on that database ended SIGNOFF PASS
 (runs/10_make_signoff_and_release.rst).
 
-**Release 1.1 (ECO 1, prefetch accounting registers) is not signed off.**
-The scripted ECO stage of commit 9bd83ea builds its final database and
-GDS from release 1.0's, with no release cell moved, setup +0.045 ns and
-hold +0.074 ns at sign-off, and every own script passing on it (run 13).
-`signoff run signoff/l2p_eco1.toml` passed 29 checks and ended SIGNOFF FAIL on two: equiv left the next states of two release registers, u_map_cache.g_fillq[0].code[0] and g_fillq[1].code[0], undecided, and the record check has no row of l2p_eco1 in runs/signoff.csv. Also not done: `make signoff` on a clean checkout of that commit,
-the release run of l2p_eco1 and the kit's extra DRC rules on its GDS
-(section "Release 1.1", `signoff/pending`).
+**Release 1.1 (ECO 1, prefetch accounting registers): SIGNOFF PASS
+(commit 3992e53, tag l2p-1.1).** `make signoff` from a clean clone of
+3992e53 rebuilt release 1.0 with run 10's hashes and the ECO stage, and
+ended SIGNOFF PASS at l2p (30 passed) and at l2p_eco1 (31 passed), with
+every own script passing on both databases; `signoff run
+signoff/l2p_eco1.toml --release` on the same database ended SIGNOFF PASS,
+and the kit's extra DRC rules found no marker on its GDS
+(runs/14_eco1_whole_copies.rst).
 
 The RTL was frozen at commit 7b0fd6c, and the outline is derived from its
 measured cell area (design specification, section 10.1). One change
@@ -33,10 +34,11 @@ scan and its designed clock trees, repaired by a scripted ECO at
 sign-off's parasitics, and streamed to GDS. Later RTL changes need a reason
 from a report, a review row or a failing test.
 
-Sign-off's notes on these runs: the kit's extra DRC rules are not run (the
-configuration turns them off, since they take the deck past an hour at this
-size), density is not checked, and the SRAMs are black boxes for DRC and
-LVS.
+Sign-off's notes on these runs: the kit's extra DRC rules are not run in
+the sign-off runs (the configuration turns them off, since they take the
+deck past an hour at this size; they ran once on the GDS of release 1.1,
+with a configuration of their own, and found no marker), density is not
+checked, and the SRAMs are black boxes for DRC and LVS.
 
 ## Targets and results
 
@@ -120,76 +122,82 @@ The frozen sources are not edited: `make eco1-source` applies
 eco/l2p_eco1.patch to a copy, and `make eco1` runs the ECO stage on
 release 1.0's final database (flow/eco1.mk), with its own sign-off
 configuration, signoff/l2p_eco1.toml, and a second one for the kit's extra
-DRC rules, signoff/l2p_eco1_extra_drc.toml. `make signoff` now runs both
-levels, release 1.0 and the ECO, with the own scripts on each.
+DRC rules, signoff/l2p_eco1_extra_drc.toml. `make signoff` runs both
+levels, release 1.0 and the ECO, with the own scripts on each, and `make
+eco1-handoff` builds the hand-off views of 1.1 (integration notes,
+section 8).
 
-The ECO stage of commit 9bd83ea (run 13, runs/13_eco1_repair_at_placement.rst)
-reaches a final database and GDS of release 1.1. It repairs the new cells'
-timing at the placement's parasitics once the new flops have their clock,
-with a setup margin of 1.2 ns, repairs the routed layout at sign-off's
-parasitics, and puts back the 31 release cells that the first repair
-shifted by a site. No release cell moves; 2,695 cells are added and 6
-removed.
+Release 1.1 is commit 3992e53, tagged l2p-1.1: the build that `make
+signoff` signed off from a clean clone. The commits after it add records
+and documents only.
 
-![Routed l2p after ECO 1, run 13](doc/images/l2p_eco1_routed.png)
+What changed against 1.0: the three registers and their logic (3,598
+cells added, 31 removed, none resized, none moved, sign-off's frozen
+check); pins, outline, placement of release 1.0's cells and the clock
+trees are kept, and the new flops hang on leaf nets of the trees and in
+the scan chains (961 to 962 flops in each of the 14 core chains).
+
+The ECO stage of commit 48203a5 (run 14, runs/14_eco1_whole_copies.rst)
+copies the cones of eco/l2p_eco1_cones.txt, the cone list that the search
+wrote in run 13 and that is kept since the search's results changed from
+run to run; repairs the new cells' timing at the placement's parasitics
+once the new flops have their clock; adds whole copies of the two cones
+that the patched synthesis rebuilt (check bit 0 of the fill write queue,
+eco/l2p_eco1_whole.txt), which sign-off's equiv left undecided in run 13;
+and repairs the routed layout at sign-off's parasitics until setup meets
+its margin, with the 31 release cells that the first repair shifted put
+back.
+
+![Routed l2p after ECO 1, run 14](doc/images/l2p_eco1_routed.png)
 
 | Target | Limit | Measured for 1.1 | Run, commit | State |
 |---|---|---|---|---|
-| Hit throughput, conflict-free hits | >= 4,000 / 1,000 cycles | 4,000 | sign-off bench on the patched copy, run 13, 9bd83ea | met |
+| Every limit of release 1.0, whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 30 passed (equiv, rtl, frozen, slack, drc, lvs, goals among them) | sign-off --record, run 14, 48203a5 (runs/14_eco1_record_excerpt.txt) | met |
+| Release run of l2p_eco1 | SIGNOFF PASS | SIGNOFF PASS, 31 passed, the record's 18 figures among them | sign-off --release, run 14, 48203a5 (runs/14_eco1_release_excerpt.txt) | met |
+| Hit throughput, conflict-free hits | >= 4,000 / 1,000 cycles | 4,000 | sign-off bench on the patched copy, run 14 | met |
 | Hit latency | <= 8 cycles | 6 | the same | met |
-| Bench runs | 12 runs, < 40 s | 12 runs, 18 of 18 items; 41 to 42 s of runs with the machine shared (sign-off notes it) | sign-off bench, run 13, 9bd83ea | not met as an aim |
-| Mutants, coverage | sign-off's items | 2 of 2 and 3 of 3 items passed; no survivor in the ECO's logic | run 12 with a107abb's patch; coverage again in run 13 | met |
-| Cells moved in the ECO | 0 | 0 of release 1.0's cells; 2,695 added, 6 removed, none resized | make eco1-changes, run 13, 9bd83ea | met |
-| Detailed routing violations | 0 | 0 after each route of the stage and after fill | run 13, 9bd83ea | met |
-| Setup slack, slow corner, functional | >= 0 | +0.045 ns (sign-off's timing; the stage's own +0.06 ns) | sign-off, run 13, 9bd83ea | met |
-| Hold slack, fast corner | >= 0 | +0.074 ns functional, +0.056 ns in shift mode | sign-off, run 13, 9bd83ea | met |
-| Scan chains | every flop in a chain, balanced | 16 chains, 14 of 961 to 962 flops and two of 88 and 110; shift simulation 0 mismatches | own scan-sim, run 13, 9bd83ea | met |
-| core_clk skew / insertion delay | 0.6 / 3.0 ns | 0.508 / 2.864 ns (own report, slow, extraction x1.12) | run 13, 9bd83ea | met |
-| fill_clk insertion delay | 2.7 ns | 0.986 ns (own report, slow) | run 13, 9bd83ea | met |
-| Fill lane skew, within / across lanes | 0.5 / 0.8 ns | 0.384 / 0.067 ns slow, 0.164 / 0.028 ns fast (own lane report) | run 13, 9bd83ea | met |
-| Write-back data-to-clock skew per lane | within +-0.5 ns | -0.234 to -0.040 ns slow, -0.108 to -0.016 ns fast (own lane report) | run 13, 9bd83ea | met |
-| Utilization after routing | - | 74.8% (release 1.0: 74.3%) | own report, run 13, 9bd83ea | - |
-| Every limit of release 1.0, whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 29 passed (frozen, slack, lvs, drc, goals among them); equiv: 2 of 13,668 registers undecided; record: no row for l2p_eco1 | sign-off, run 13, 9bd83ea (runs/13_eco1_signoff_excerpt.txt) | open |
-| Kit's extra DRC rules | clean | not completed: stopped after 35 min to free memory (below) | run 13 | open |
+| Bench runs | 12 runs, < 40 s | 12 runs, 18 of 18 items; 39.1 s (sign-off figure rtl_simulation_s) | sign-off bench, run 14 | met |
+| Mutants, coverage | sign-off's bars | 29 of 30 caught (control draw 17 of 20); lines 99.9%, branches 99.7% | sign-off, run 14 | met |
+| Cells moved in the ECO | 0 | 0 of release 1.0's cells; 3,598 added, 31 removed, none resized | sign-off frozen and goals, run 14, 48203a5 | met |
+| Detailed routing violations | 0 | 0 after each route of the stage and after fill | run 14, 48203a5 | met |
+| Setup slack, slow corner, functional | >= 0 | +0.036 ns (sign-off; the stage's own +0.02 ns) | sign-off, run 14, 48203a5 | met |
+| Hold slack, fast corner | >= 0 | +0.074 ns functional; shift mode +0.098 ns at the registers, +0.055 ns at wb_valid | sign-off, run 14, 48203a5 | met |
+| Scan chains | every flop in a chain, balanced | 16 chains, 14 of 961 to 962 flops and two of 88 and 110; shift simulation 0 mismatches | own scan-sim, run 14, 48203a5 | met |
+| core_clk skew / insertion delay | 0.6 / 3.0 ns | 0.506 / 2.864 ns (own report, slow, extraction x1.12) | run 14, 48203a5 | met |
+| fill_clk insertion delay | 2.7 ns | 0.986 ns (own report, slow) | run 14, 48203a5 | met |
+| Fill lane skew, within / across lanes | 0.5 / 0.8 ns | 0.384 / 0.067 ns slow, 0.164 / 0.028 ns fast (own lane report) | run 14, 48203a5 | met |
+| Write-back data-to-clock skew per lane | within +-0.5 ns | -0.234 to -0.040 ns slow, -0.108 to -0.016 ns fast (own lane report) | run 14, 48203a5 | met |
+| Fill and write-back pins (PHY view) | +-0.6 / +-0.5 ns | 4.21 ns fill margin at least; 0.206 ns early and 0.434 ns late write-back margin at least | make eco1-handoff, run 14, e3959e3 | met |
+| Static IR drop per rail | <= 3% | 0.18% VDD, 0.15% VSS | sign-off, run 14, 48203a5 | met |
+| Utilization after routing | - | 75.0% (release 1.0: 74.3%) | sign-off, run 14 | - |
+| Kit's extra DRC rules | clean | 0 markers, 862 rules | sign-off --only drc with extra_rules, run 14, 48203a5 (runs/14_eco1_extra_drc_excerpt.txt) | met |
+| `make signoff` on a clean checkout | a pass on every line, SIGNOFF PASS at both levels | 16 of 16 lines pass; SIGNOFF PASS l2p (30 passed) and l2p_eco1 (31 passed); the same databases as the working checkout | clean clone of 3992e53, run 14 (runs/14_make_signoff_excerpt.txt) | met |
 
-Runs 11 and 12 (runs/11_eco1_first_trial.rst,
-runs/12_eco1_placement_and_repair.rst) did not close the route and then
-the timing of the stage; run 13 gives the causes and the trials.
+Runs 11 to 13 (runs/11_eco1_first_trial.rst,
+runs/12_eco1_placement_and_repair.rst,
+runs/13_eco1_repair_at_placement.rst) did not close the route, then the
+timing, then the equivalence of the stage; run 14 gives the causes of the
+last and the fix.
 
 Open and weak in 1.1:
 
-- sign-off's equiv leaves the next states of two release registers
-  (u_map_cache.g_fillq[0].code[0] and g_fillq[1].code[0]) undecided on the
-  ECO database, and its record check needs a --record run of l2p_eco1, so
-  the sign-off run of 1.1 ends SIGNOFF FAIL (runs/13);
-- `make signoff` on a clean checkout of the commit that holds the final
-  stage was not run: the clean clone of 4c09c65 passed the release level,
-  and its ECO steps were stopped, since that commit's stage moved 30
-  release cells; the ECO level ran in the working checkout at 9bd83ea.
-- the ECO's setup margin is small: +0.06 ns in the stage's own timing,
-  +0.045 ns at sign-off, against release 1.0's +0.112 ns; the worst
-  endpoints are the new slot marks and counters;
-- the placement repair's margin of 1.2 ns was chosen from five trials
-  whose outcomes did not fall in order (1.5 and 1.8 ns left -0.46 and
-  -0.95 ns), so the stage is sensitive to its inputs;
-- the kit's extra DRC rules on the GDS of 1.1 did not end: started with
-  the sign-off runs, their six decks and the two sign-off runs ran out of
-  memory together (two sign-off processes were killed by the system),
-  and the decks were stopped after 35 minutes so that the sign-off run
-  could be run again alone; signoff/pending lists it;
-- `signoff run signoff/l2p_eco1.toml --release` was killed by the system
-  for want of memory after 1,678 s, with every check that had ended
-  passed (frozen, slack, corners, clocks, sdc, rtl and power among them)
-  and equiv, routing, gatesim, ir, lvs, mutants and drc not ended; it was
-  not run again for lack of time, so 1.1 has no release run;
-- the cone step takes about 12 to 18 minutes with its proofs eight side by
-  side (34 minutes in run 11);
+- the ECO's setup margin is small: +0.02 ns in the stage's own timing,
+  +0.036 ns at sign-off, against release 1.0's +0.112 ns; the worst
+  endpoints are a query result of the miss table, a release path (its
+  slack in release 1.0: +0.866 ns) whose first release gates now drive
+  the ECO's taps and wires, and the new counters (runs/14);
+- the stage is sensitive to its inputs: a cone list with other choices
+  of equal function, or the copies placed with the other new cells, left
+  the routed repair at -0.44 ns (run 14's first attempt), and the
+  placement repair's margin of 1.2 ns was chosen from trials whose
+  outcomes did not fall in order (run 13). The kept cone list and the
+  step order make the stage repeat exactly; they do not make it robust;
+- the cone search is not part of the build: the layout reads the kept
+  list, which sign-off's equiv proves in the result; a new patch needs
+  the search run again and its list kept;
 - sign-off's mutant check on the patched copy leaves four survivors, all
   in logic of release 1.0; the fifth, in the ECO's logic, got a test in
   a107abb;
-- the bench's 12 runs took 41 to 42 s in run 13's sign-off runs of the
-  patched copy, over the aim of 40 s, with the machine shared with other
-  runs (sign-off notes it and passes the bench);
 - the random and workload runs check the three registers only as ranges,
   which are loose in the workload run; the directed cases of the prefetch
   run are exact;
@@ -209,6 +217,7 @@ step each one runs.
 | `make ci` | the test command: sign-off function checks (lock, design, bench, mutants, coverage), the four-state check, the write-back queue bound, the flow at full size to GDS, the ECO stage's self-test, the early sign-off run, the floorplan check, sign-off's layout and timing checks on the routed layout, and the scan shift simulation, the equivalence proof and the clock, lane and utilization reports of the routed database, each with its self-test |
 | `make signoff` | every stage from synthesis to the GDS, the whole `signoff run`, then the scan shift simulation, the four-state check, the clock tree report, the lane reports at both corners and utilization on that database, then the same for ECO 1 (the stage, `signoff run signoff/l2p_eco1.toml` and the own scripts on its database and the patched RTL), one line each; runs outside CI |
 | `make eco1`, `make eco1-source`, `make eco1-paths` | ECO 1 on release 1.0's final database, each step with its database under `build/eco1/layout/`; the patched copy of the sources; the ten worst setup and hold paths of the ECO against release 1.0 |
+| `make eco1-handoff`, `make eco1-changes`, `make eco1-cone-search` | the hand-off views of release 1.1 in `build/eco1/handoff/`; cells added, removed, resized and moved against release 1.0; the cone search again, into `build/eco1/cones/search/`, for comparison with the kept list eco/l2p_eco1_cones.txt |
 | `make handoff` | the hand-off views from the final database: merged GDS, abstract LEF, Liberty at both corners with their readback, netlists, SPEF at maximum and minimum RC, SDC of both modes, the flash PHY view and the lane reports (integration notes, section 7); `make handoff-selftest` damages each input once |
 | `make place` | synthesis and the layout stages up to detailed placement, a DEF under `build/l2p/STAGE/` for each |
 | `make cts`, `make groute`, `make droute`, `make eco`, `make final` | the clock trees, global and detailed routing, the timing ECO of the routed layout at sign-off's parasitics, and the final reports with the GDS |
@@ -231,9 +240,11 @@ database beside sign-off's layout checks. On a clean clone of commit
 f9d82f4 with an empty HOME, `.ci/run` passed 17 steps and failed none in
 20 min 38 s on 8 layout threads (before: 34 min 10 s on 98f8ff3, with the
 steps one after the other); on a clean clone of 441979d (run 13), 17
-passed and none failed in 24 min 8 s, with ECO trials running beside it. `make handoff` is not part of CI; it ran on
-the release build. The ECO stage needs the z3 SMT solver (Debian package
-z3) and runs outside CI.
+passed and none failed in 24 min 8 s, with ECO trials running beside it.
+`make handoff` and `make eco1-handoff` are not part of CI; they ran on the
+release build and on run 14's ECO database. The ECO stage runs outside CI;
+its cone search (`make eco1-cone-search`, not part of the stage) needs the
+z3 SMT solver (Debian package z3).
 
 ## Documents
 
