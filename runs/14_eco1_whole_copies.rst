@@ -164,7 +164,9 @@ runs/signoff.csv (commit 3992e53). Setup +0.036 ns (slow, functional:
 query_result[26]), hold +0.074 ns (fast, functional), shift-mode hold
 +0.098 ns at the registers and +0.055 ns at wb_valid; frozen: 0 changes
 of pins, pin order, outline, placement and clock tree beyond the 31
-removed cells and 137 new sinks that it lists; cells_moved 0. Excerpt:
+removed cells and 137 new sinks that it lists; its figures: cells_added
+3,598, cells_removed 31, cells_resized 0, cells_moved 0, nets_rerouted
+11,554. Excerpt:
 runs/14_eco1_record_excerpt.txt.
 
 Hand-off views
