@@ -59,3 +59,8 @@ equivalence_reference = $(GATESYN) ref --top l2p_top $(addprefix --lib ,$(EQUIV_
 # against the RTL (GOLDEN rtl) or against WORK/CASE/golden.v (GOLDEN netlist)
 equivalence = PLATFORM_DIR=$(PLATFORM_DIR) tools/equivalence.sh $(1) $(2) $(3) $(CHECK_THREADS) $(EQUIV_BUDGET) \
   $(5) > $(4) 2>&1
+
+# simulate_netlist_vcd FILE_LIST, TOP, VCD, LOG: the same, with every signal
+# of the design dumped to VCD for power
+simulate_netlist_vcd = poppy sim -f $(1) --top $(2) -DFUNCTIONAL -nospecify --threads $(CHECK_THREADS) \
+  --seed 1 -vcd $(3) > $(4) 2>&1
