@@ -426,7 +426,9 @@ SIGNOFF_DIR  ?= build/signoff/l2p
 SIGNOFF_JOBS ?= 12
 SIGNOFF_STEPS := final signoff-run scan-sim xcheck clock-report fill-skew wb-skew utilization \
   eco1 eco1-signoff-run eco1-scan-sim eco1-xcheck eco1-clock-report eco1-fill-skew eco1-wb-skew \
-  eco1-utilization
+  eco1-utilization \
+  eco2 eco2-signoff-run eco2-scan-sim eco2-xcheck eco2-clock-report eco2-fill-skew eco2-wb-skew \
+  eco2-utilization
 
 .PHONY: signoff-run
 signoff-run: $(BUILD)/final/l2p_top.gds
@@ -446,6 +448,7 @@ signoff:
 	done; \
 	grep -h "SIGNOFF" build/signoff/make_signoff-run.log | tail -n 1; \
 	grep -h "SIGNOFF" build/signoff/make_eco1-signoff-run.log | tail -n 1; \
+	grep -h "SIGNOFF" build/signoff/make_eco2-signoff-run.log | tail -n 1; \
 	exit $$status
 
 # ECO 1 on release 1.0's database (flow/eco1.mk): the whole sign-off run
@@ -466,6 +469,25 @@ eco1-scan-sim eco1-clock-report eco1-fill-skew eco1-wb-skew eco1-utilization: bu
 	$(MAKE) --no-print-directory $(patsubst eco1-%,%,$@) CHECK_STAGE=final \
 	  CHECK_DB=build/eco1/final/l2p_top.odb CHECK_DIR=$(ECO1_CHECKS) \
 	  CHECK_RUN="build/eco1, commit $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)"
+
+# ECO 2 on release 1.1's database (flow/eco2.mk): the whole sign-off run
+# of its own configuration, and the own checks on its final database. Its
+# RTL is release 1.1's, so its four-state check runs on the patched copy
+# of ECO 1 in a folder of its own.
+ECO2_SIGNOFF_DIR ?= build/signoff/l2p_eco2
+ECO2_CHECKS      := build/checks/eco2
+
+.PHONY: eco2-signoff-run eco2-scan-sim eco2-xcheck eco2-clock-report eco2-fill-skew eco2-wb-skew eco2-utilization
+eco2-signoff-run: build/eco2/final/l2p_top.gds
+	signoff run signoff/l2p_eco2.toml -j $(SIGNOFF_JOBS) --out $(ECO2_SIGNOFF_DIR)
+
+eco2-xcheck: eco1-source
+	$(MAKE) --no-print-directory xcheck XCHECK=build/eco2/xcheck RTL_FILES="$(ECO1_RTL_FILES)"
+
+eco2-scan-sim eco2-clock-report eco2-fill-skew eco2-wb-skew eco2-utilization: build/eco2/final/l2p_top.gds
+	$(MAKE) --no-print-directory $(patsubst eco2-%,%,$@) CHECK_STAGE=final \
+	  CHECK_DB=build/eco2/final/l2p_top.odb CHECK_DIR=$(ECO2_CHECKS) \
+	  CHECK_RUN="build/eco2, commit $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)"
 
 # Protocol models, outside CI
 .PHONY: model
@@ -490,3 +512,6 @@ include flow/handoff.mk
 
 # ECO 1, release 1.1
 include flow/eco1.mk
+
+# ECO 2, release 1.2
+include flow/eco2.mk
