@@ -441,3 +441,56 @@ PHY view kept at least 4.21 ns of fill margin and 0.206 ns early and 0.434
 ns late of write-back margin. Core_clk's insertion delay in the slow model
 is 2.320 to 2.843 ns; the port timing of release 1.0 (section 6) holds for
 1.1 within a few ps (runs/14_handoff_excerpt.txt).
+
+
+9 Release 1.2
+=============
+
+Release 1.2 is release 1.1 with less power: a layout ECO that resizes
+cells (design specification, section 15). Function, ports, pins, outline,
+the place of every cell and the timing views' arcs do not change; the
+clock trees' leaves are smaller, so insertion delays move by a few tens
+of ps (below).
+
+Power in functional mode, from sign-off's power check on the workload
+activity at the typical corner (1.2 V, 25 C), grouped by
+flow/power/breakdown.py (run 15, commit d5e11b6; runs/15_power_breakdown_eco2.txt):
+
+====================================== ========= =========
+Group                                  1.2 (mW)  1.1 (mW)
+====================================== ========= =========
+Registers                              58.48     59.18
+Clock network and its gates            25.97     32.12
+SRAM macros                            13.29     13.29
+Combinational, added by the layout     14.01     14.89
+Combinational, synthesized             6.21      6.38
+Total                                  117.94    125.86
+====================================== ========= =========
+
+The core_clk domain takes 108.1 mW of it, the fill ring's two-port SRAM
+7.0 mW, and the fill_clk and wb_ref_clk domains 0.9 mW each. Static IR
+drop at sign-off is 0.17% on VDD and 0.13% on VSS, from the block's pins.
+
+Power in scan shift is an estimate, not a sign-off figure: the activity of
+the scan shift simulation of the final netlist (every chain shifting the
+all-zero, all-one and alternating patterns at scan_clk's 40 ns, cells
+without delays, so no glitches), on the final database with its own
+extraction at the typical corner, by the layout timer's power report
+(flow/power/shift_power.tcl, ``make eco2-shift-power``): 36.7 mW for
+release 1.2 and 38.8 mW for release 1.1 (run 15), of which registers 15.2
+mW, combinational cells 13.4 mW, the clock network 7.1 mW and the SRAMs
+1.1 mW. The same timer reads release 1.1's registers in functional mode at
+33.6 mW, where sign-off reads 59.2 mW; if the shift figure's register part
+is low by the same ratio, scan shift takes about 48 mW.
+
+make eco2-handoff writes the views of section 7 for release 1.2 into
+build/eco2/handoff/, from ECO 2's final database, with the same targets
+and checks. In run 15 (commit d5e11b6) every check passed: the models read
+back within 0.0024 ns of the block at both corners, the SPEF matched the
+flow's extraction on all 165,175 nets, the netlists held 164,132 cells
+(344,472 with supplies and fill, as in the DEF), and the PHY view kept at
+least 4.21 ns of fill margin and 0.206 ns early and 0.362 ns late of
+write-back margin (1.1: 0.434 ns late). Core_clk's insertion delay in the
+slow model is 2.334 to 2.872 ns (1.1: 2.320 to 2.843 ns); fill_clk's and
+wb_ref_clk's are within 0.02 ns of release 1.1's
+(runs/15_handoff_excerpt.txt).

@@ -978,3 +978,88 @@ output is unknown after reset, the per-lane skew reports of both PHY ports
 at both corners, and a check of the placed design against the floorplan and
 scan targets. The review of this plan and the run that covers each finding
 are in the design review.
+
+
+15 Power
+========
+
+15.1 Where the power goes
+-------------------------
+
+Release 1.1 draws 125.86 mW at sign-off's power corner (typical
+libraries, 1.2 V, 25 C) on the activity of the bench's workload run, in
+the record run of run 14 (commit 48203a5). The power of each cell of that
+run, grouped by the final netlist's structure (flow/power/breakdown.py,
+``make eco1-power``; the full table is runs/15_power_breakdown_release_1.1.txt):
+
+====================================== ======= ======== ======
+Group                                  Cells   mW       Share
+====================================== ======= ======== ======
+Registers                              13,656  59.18    47.0%
+Clock network and its gates            3,848   32.12    25.5%
+SRAM macros                            14      13.29    10.6%
+Combinational, added by the layout     72,339  14.89    11.8%
+Combinational, synthesized             74,275  6.38     5.1%
+====================================== ======= ======== ======
+
+By clock domain, core_clk takes 116.0 mW (92.1%); the fill ring's
+two-port SRAM, clocked by core_clk and fill_clk, 7.0 mW; the fill_clk and
+wb_ref_clk domains about 0.9 mW each.
+
+The registers' power is almost all internal power at the clock pin: 13,656
+flops, all but those behind the 49 clock gates clocked in every cycle. The
+library gives a register the same clock-pin energy for a clock edge from
+0.02 to 0.33 ns, so the tree's edge rate does not move it. Registers, clock
+gates and SRAMs stay as they are in a layout ECO, so 72.5 mW (57.6%) is
+fixed.
+
+Of the cells that the layout added, the clock tree takes 31.9 mW: 2,070
+leaves, 13.9 mW; 785 cells above them, 16.4 mW; 922 inverters that balance
+the taps and the SRAM clock pins, 1.6 mW. A leaf drives 6.6 register clock
+pins on average, about 0.02 pF of pins, but 968 of the leaves are
+sg13g2_inv_8 and 224 sg13g2_inv_16, whose own input capacitance (0.022 and
+0.044 pF) is as large as their load: most of the switching power of the
+levels above them charges the leaves' inputs. Repair buffers take 13.5 mW
+(39,606 cells, 3,265 of them sg13g2_inv_8), logic that the repair rebuilt
+0.9 mW, hold cells 0.21 mW in functional mode and 0.03 mW in shift mode,
+port buffers 0.21 mW. Antenna diodes, tie cells and the scan-enable tree,
+which is static in functional mode, take nothing.
+
+15.2 Recovery
+-------------
+
+ECO 2 recovers power on the routed database of release 1.1 with two
+measures (flow/eco2.mk):
+
+1. Clock leaves. Each leaf inverter of the core_clk tree that drives
+   register clock pins alone gets a quarter of its drive (two sizes down,
+   sg13g2_inv_2 at least), one size more where its slew at the slow corner
+   would pass 0.25 ns. Drive and load keep their ratio across the leaves,
+   so the delays that the tree builder balanced change together. Expected
+   gain: the leaves' own internal power and three quarters of their input
+   capacitance on the levels above, about 6.5 mW by the layout timer's
+   estimate on run 14's activity (run 15).
+2. Data-path cells. Cells with setup slack to spare are sized down by the
+   timer's power recovery, with a wider cell only where it fits in place.
+   Expected gain about 1.9 mW by the same estimate.
+
+Not taken: the levels above the leaves, one size down, moved core_clk's
+setup to -0.227 ns and hold to +0.015 ns in the estimate of run 15, since
+the branches that the builder balanced do not slow alike; the balance
+inverters set the skew; the recovery removes no buffer that timing still
+uses, and took out none here. Registers, clock gates, SRAMs and the scan
+chains with their hold cells stay.
+
+15.3 Result
+-----------
+
+Sign-off of ECO 2's database (run 15, commit d5e11b6) reads 117.94 mW,
+6.3% below release 1.1 and under the goal of 119.5 mW. By the same
+grouping, the clock network fell from 32.12 to 25.97 mW (leaves 13.86 to
+11.64, the levels above them 16.36 to 12.48) and the registers' clock pins
+from 59.18 to 58.48 mW: measure 1 gained 6.9 mW, as estimated. The
+combinational cells fell from 21.26 to 20.21 mW: measure 2 gained 1.05 mW
+of the 1.9 mW estimated, since the routed layout needed 2,677 of its cells
+back at their sizes and the rerouted nets carry more capacitance than the
+release's routes (runs/15_eco2_power_recovery.rst). Setup at sign-off is
++0.011 ns, core_clk's skew 0.521 ns and insertion delay 2.894 ns.

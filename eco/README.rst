@@ -119,3 +119,18 @@ that they read, after the placement and its repair, so that the rest of
 the stage does not depend on them; the release gates that they replace
 are removed as gates without loads.
 
+
+
+4 ECO 2: power recovery
+=======================
+
+ECO 2 changes no function and has no patch: its design is release 1.1's
+(design_eco1.json and the patched synthesis of ECO 1), and its stage
+(flow/eco2.mk, flow/eco2/) starts at ECO 1's final database. It resizes the
+leaf inverters of the core_clk tree and the data-path cells that have
+slack to spare, as the design specification's section on power derives,
+routes the nets of every resized cell again, gives sizes back on the
+routed layout where timing needs them, repairs antennas and places the
+fill. Every cell keeps its origin and orientation; a cell grows only where
+the larger cell fits in place, and no cell is removed.
+signoff/l2p_eco2.toml judges the result against ECO 1's final layout.

@@ -145,9 +145,11 @@ eco2-paths: $(ECO2)/final/l2p_top.odb $(call eco2_start,$(ECO2_START))
 	$(call eco1_paths,$(ECO2_START),fast,release_1.1)
 	$(call eco1_paths,$(ECO2)/final/l2p_top.odb,slow,eco2)
 	$(call eco1_paths,$(ECO2)/final/l2p_top.odb,fast,eco2)
-	python3 flow/eco1/paths.py --check setup $(ECO2_PATHS)/release_1.1.slow.txt $(ECO2_PATHS)/eco2.slow.txt \
+	python3 flow/eco1/paths.py --check setup --names "release 1.1,ECO 2" \
+	  $(ECO2_PATHS)/release_1.1.slow.txt $(ECO2_PATHS)/eco2.slow.txt \
 	  | tee $(ECO2_PATHS)/paths.txt
-	python3 flow/eco1/paths.py --check hold $(ECO2_PATHS)/release_1.1.fast.txt $(ECO2_PATHS)/eco2.fast.txt \
+	python3 flow/eco1/paths.py --check hold --names "release 1.1,ECO 2" \
+	  $(ECO2_PATHS)/release_1.1.fast.txt $(ECO2_PATHS)/eco2.fast.txt \
 	  | tee -a $(ECO2_PATHS)/paths.txt
 
 .PHONY: eco2-changes

@@ -213,3 +213,128 @@ in the working checkout, therefore judged the clone's database.
 
 Release 1.1 is commit 3992e53, tagged l2p-1.1; the commits after it add
 records and documents only.
+
+Picture of the change
+---------------------
+
+runs/14_eco1_changes.png, drawn in run 15 by ``make eco1-changes-picture``
+from the DEFs of release 1.0 and of this run's ECO, shows the 3,598 cells
+that ECO 1 added (green) and the 31 that it removed (red) over release
+1.0's placement: most of them in the band south of the middle strips, in a
+cluster at its west end and one at its east end, and a trail along the
+east region to the band north of them.
+
+Targets and results of release 1.1
+----------------------------------
+
+The table that the README gave for release 1.1 until release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured for 1.1
+     - Run, commit
+     - State
+   * - Every limit of release 1.0, whole sign-off run
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 passed (equiv, rtl, frozen, slack, drc, lvs, goals among them)
+     - sign-off --record, run 14, 48203a5 (runs/14_eco1_record_excerpt.txt)
+     - met
+   * - Release run of l2p_eco1
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 31 passed, the record's 18 figures among them
+     - sign-off --release, run 14, 48203a5 (runs/14_eco1_release_excerpt.txt)
+     - met
+   * - Hit throughput, conflict-free hits
+     - >= 4,000 / 1,000 cycles
+     - 4,000
+     - sign-off bench on the patched copy, run 14
+     - met
+   * - Hit latency
+     - <= 8 cycles
+     - 6
+     - the same
+     - met
+   * - Bench runs
+     - 12 runs, < 40 s
+     - 12 runs, 18 of 18 items; 39.1 s (sign-off figure rtl_simulation_s)
+     - sign-off bench, run 14
+     - met
+   * - Mutants, coverage
+     - sign-off's bars
+     - 29 of 30 caught (control draw 17 of 20); lines 99.9%, branches 99.7%
+     - sign-off, run 14
+     - met
+   * - Cells moved in the ECO
+     - 0
+     - 0 of release 1.0's cells; 3,598 added, 31 removed, none resized
+     - sign-off frozen and goals, run 14, 48203a5
+     - met
+   * - Detailed routing violations
+     - 0
+     - 0 after each route of the stage and after fill
+     - run 14, 48203a5
+     - met
+   * - Setup slack, slow corner, functional
+     - >= 0
+     - +0.036 ns (sign-off; the stage's own +0.02 ns)
+     - sign-off, run 14, 48203a5
+     - met
+   * - Hold slack, fast corner
+     - >= 0
+     - +0.074 ns functional; shift mode +0.098 ns at the registers, +0.055 ns at wb_valid
+     - sign-off, run 14, 48203a5
+     - met
+   * - Scan chains
+     - every flop in a chain, balanced
+     - 16 chains, 14 of 961 to 962 flops and two of 88 and 110; shift simulation 0 mismatches
+     - own scan-sim, run 14, 48203a5
+     - met
+   * - core_clk skew / insertion delay
+     - 0.6 / 3.0 ns
+     - 0.506 / 2.864 ns (own report, slow, extraction x1.12)
+     - run 14, 48203a5
+     - met
+   * - fill_clk insertion delay
+     - 2.7 ns
+     - 0.986 ns (own report, slow)
+     - run 14, 48203a5
+     - met
+   * - Fill lane skew, within / across lanes
+     - 0.5 / 0.8 ns
+     - 0.384 / 0.067 ns slow, 0.164 / 0.028 ns fast (own lane report)
+     - run 14, 48203a5
+     - met
+   * - Write-back data-to-clock skew per lane
+     - within +-0.5 ns
+     - -0.234 to -0.040 ns slow, -0.108 to -0.016 ns fast (own lane report)
+     - run 14, 48203a5
+     - met
+   * - Fill and write-back pins (PHY view)
+     - +-0.6 / +-0.5 ns
+     - 4.21 ns fill margin at least; 0.206 ns early and 0.434 ns late write-back margin at least
+     - make eco1-handoff, run 14, e3959e3
+     - met
+   * - Static IR drop per rail
+     - <= 3%
+     - 0.18% VDD, 0.15% VSS
+     - sign-off, run 14, 48203a5
+     - met
+   * - Utilization after routing
+     - none
+     - 75.0% (release 1.0: 74.3%)
+     - sign-off, run 14
+     - none
+   * - Kit's extra DRC rules
+     - clean
+     - 0 markers, 862 rules
+     - sign-off --only drc with extra_rules, run 14, 48203a5 (runs/14_eco1_extra_drc_excerpt.txt)
+     - met
+   * - ``make signoff`` on a clean checkout
+     - a pass on every line, SIGNOFF PASS at both levels
+     - 16 of 16 lines pass; SIGNOFF PASS l2p (30 passed) and l2p_eco1 (31 passed); the same databases as the working checkout
+     - clean clone of 3992e53, run 14 (runs/14_make_signoff_excerpt.txt)
+     - met
+

@@ -31,3 +31,19 @@ l2p_eco1,setup_slack_ns,0.036398
 l2p_eco1,synth_cells,107185
 l2p_eco1,timed_endpoints,55968
 l2p_eco1,wire_length_um,1.27689e+07
+l2p_eco2,bench_hit_latency_cycles,6
+l2p_eco2,bench_hit_lookups_per_kcycle,4000
+l2p_eco2,cell_area_um2,2.24756e+06
+l2p_eco2,core_area_um2,5.91591e+06
+l2p_eco2,die_area_um2,6.23161e+06
+l2p_eco2,excepted_endpoints,218
+l2p_eco2,exceptions,16
+l2p_eco2,hold_slack_ns,0.060353
+l2p_eco2,max_delays_ns,7.692
+l2p_eco2,multicycles,-1
+l2p_eco2,period_ns,7.692
+l2p_eco2,power_mw,117.945
+l2p_eco2,setup_slack_ns,0.010678
+l2p_eco2,synth_cells,107185
+l2p_eco2,timed_endpoints,55970
+l2p_eco2,wire_length_um,1.27687e+07

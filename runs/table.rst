@@ -52,6 +52,10 @@ tB    (11)     global route                                       199
 14a   (14)     ECO 1 repair       -0.44                   +0.08             0
 14b   (14)     ECO 1 repair       -0.04                   +0.08             0
 14    48203a5  GDS, SIGNOFF PASS  +0.036 (7)  0.00        +0.055            0       2,333,687
+15a   (15)     ECO 2 route        -2.209                  +0.082            0
+15b   (15)     ECO 2 route        -1.117                  +0.083            0
+15c   (15)     ECO 2 settle       -0.063                  +0.078            0
+15    d5e11b6  GDS, sign-off      +0.011 (7)  0.00        +0.060            0       2,247,561
 ====  =======  =================  ==========  ==========  ======  ========  ======  ===============
 
 (1) All of it in the write-back output window against wb_clk_out, which
@@ -102,6 +106,14 @@ repair; 14b: run 13's cone list with the copies after placement, and the
 release's four rounds of repair, stopped; both with the stage's own
 timing. Row 14 is sign-off's record run of signoff/l2p_eco1.toml on the
 ECO's final database (hold: wb_valid in shift mode at the fast corner).
+
+(15) ECO 2 on run 14's database (runs/15_eco2_power_recovery.rst), with
+the stage's own extraction for 15a to 15c: 15a the nets of the resized
+cells routed with ECO 1's layer adjustments, 15b without adjustment, 15c
+the routed step that gives sizes back, stopped at a path with no resized
+cell left. Row 15 is sign-off's run of signoff/l2p_eco2.toml on the
+database of commit d5e11b6 (power 117.94 mW; hold: shift mode at the fast
+corner), which failed only the record, for want of its row.
 
 runs/signoff.csv is written by the sign-off command's --record runs: of
 run 10 for l2p and of run 14 for l2p_eco1. It holds the figures that later

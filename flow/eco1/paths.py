@@ -18,6 +18,7 @@ def read_table(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", required=True, help="setup or hold")
+    parser.add_argument("--names", default="release 1.0,ECO 1", help="the two databases, comma-separated")
     parser.add_argument("before")
     parser.add_argument("after")
     arguments = parser.parse_args()
@@ -26,11 +27,12 @@ def main():
     if len(before) < 10 or len(after) < 10:
         sys.exit(f"paths: {arguments.check} tables hold {len(before)} and {len(after)} paths, 10 expected")
 
-    print(f"{arguments.check}: ten worst endpoints, release 1.0 and ECO 1 (slack in ns)")
-    print(f"{'#':>2}  {'release':>8}  {'endpoint':<58}  {'ECO 1':>8}  {'endpoint':<58}")
+    first, second = arguments.names.split(",")
+    print(f"{arguments.check}: ten worst endpoints, {first} and {second} (slack in ns)")
+    print(f"{'#':>2}  {first[:8]:>8}  {'endpoint':<58}  {second[:8]:>8}  {'endpoint':<58}")
     for number, (old, new) in enumerate(zip(before, after), 1):
         print(f"{number:>2}  {old[0]:8.3f}  {old[2]:<58.58}  {new[0]:8.3f}  {new[2]:<58.58}")
-    print(f"worst {arguments.check} slack: {before[0][0]:.3f} ns in release 1.0, {after[0][0]:.3f} ns after ECO 1")
+    print(f"worst {arguments.check} slack: {before[0][0]:.3f} ns in {first}, {after[0][0]:.3f} ns in {second}")
 
 
 if __name__ == "__main__":

@@ -8,201 +8,102 @@ with 32 stream trackers, and writes dirty segments back through a second
 source-synchronous port. It is one flat block, l2p_top, in IHP SG13G2 at
 130 MHz, on four clocks (core_clk, fill_clk, wb_ref_clk, scan_clk).
 
-![Routed l2p: strips S1 and S4 on the core edges, S2 and S3 back to back in the middle, the fill and write-back rings at the east corners](doc/images/l2p_routed.png)
+![Routed l2p (release 1.0, whose placement the ECOs keep): strips S1 and S4 on the core edges, S2 and S3 back to back in the middle, the fill and write-back rings at the east corners](doc/images/l2p_routed.png)
 
-**Status: SIGNOFF PASS, release 1.0 (commit 4778a0a).** `make signoff`
-from a clean clone of 4778a0a rebuilt every stage to the GDS, passed the
-whole sign-off run (30 checks, the record among them) and every own
-script, and `signoff run --release` on that database ended SIGNOFF PASS
-(runs/10_make_signoff_and_release.rst).
+**Release 1.2 (power recovery ECO 2): SIGNOFF PASS of its configuration in run 15 (the record run, 30 passed); the release run and `make signoff` on a clean checkout are under way.**
 
-**Release 1.1 (ECO 1, prefetch accounting registers): SIGNOFF PASS
-(commit 3992e53, tag l2p-1.1).** `make signoff` from a clean clone of
-3992e53 rebuilt release 1.0 with run 10's hashes and the ECO stage, and
-ended SIGNOFF PASS at l2p (30 passed) and at l2p_eco1 (31 passed), with
-every own script passing on both databases; `signoff run
-signoff/l2p_eco1.toml --release` on the same database ended SIGNOFF PASS,
-and the kit's extra DRC rules found no marker on its GDS
-(runs/14_eco1_whole_copies.rst).
-
-The RTL was frozen at commit 7b0fd6c, and the outline is derived from its
-measured cell area (design specification, section 10.1). One change
-followed, with its reason from the review of run 08 (design review, R23):
-since c210195 the write-back read queue is four entries deep, the bound
-that the write-back engine keeps. The layout is routed at full size with
-scan and its designed clock trees, repaired by a scripted ECO at
-sign-off's parasitics, and streamed to GDS. Later RTL changes need a reason
-from a report, a review row or a failing test.
-
-Sign-off's notes on these runs: the kit's extra DRC rules are not run in
-the sign-off runs (the configuration turns them off, since they take the
-deck past an hour at this size; they ran once on the GDS of release 1.1,
-with a configuration of their own, and found no marker), density is not
-checked, and the SRAMs are black boxes for DRC and LVS.
-
-## Targets and results
+## Targets and results of release 1.2
 
 Each figure names the run that made it (`runs/table.rst`) and its commit.
-Run 10 is the layout that `make final` builds from commit 7fd8923. The
-release build of 4778a0a has the same databases (same SHA-256 after global
-routing, detailed routing, the ECO and the final step), so run 10's figures
-are the release's.
+Run 15 is ECO 2 on release 1.1's final database (runs/15_eco2_power_recovery.rst);
+its stage is commit d5e11b6, whose rebuild gave the same SHA-256 for every
+database of the stage. The clock, lane, scan and utilization figures come
+from the project's own reports on that database, the others from sign-off.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Hit throughput (conflict-free hits) | >= 4,000 lookups / 1,000 cycles | 4,000 | sign-off bench, run 10, 7fd8923 | met |
-| Hit latency, west to east port register | <= 8 cycles | 6 | sign-off bench, run 10, 7fd8923 | met |
-| Bench runs, time | 12 runs, < 40 s | 12 runs, 16.5 s | sign-off bench, run 10, 7fd8923 | met |
-| Coverage of lines and branches | >= 90% | 99.7% / 99.6% | sign-off coverage, run 10, 7fd8923 | met |
-| Mutants caught, all modules | >= 26 of 30 | 29 of 30 (control draw 17 of 20) | sign-off mutants, run 10, 7fd8923 | met |
-| Synthesized cells | about 105,000 planned at NUM_STREAMS = 32 (8 to 40 accepted), ceiling 210,000 | 105,467 | sign-off size, run 10, 7fd8923 | met |
-| Die area (outline of the RTL freeze) | <= 6,231,700 um2 | 6,231,615 um2 (3,500.16 x 1,780.38 um) | sign-off goals, run 10, 7fd8923 | met |
-| Starting utilization | 62% | 62.0% at synthesis (run 01), 74.3% after routing | runs 01, 10 | met |
-| core_clk skew / insertion delay | 0.6 / 3.0 ns | 0.511 / 2.864 ns (own report, slow, extraction x1.12) | run 10, 7fd8923 | met |
-| fill_clk insertion delay | 2.7 ns | 0.986 ns (own report, slow) | run 10, 7fd8923 | met |
-| Fill lane skew, within / across lanes | 0.5 / 0.8 ns | 0.384 / 0.067 ns slow, 0.164 / 0.028 ns fast (hand-off lane reports) | run 10, 7fd8923 | met |
-| Write-back data-to-clock skew per lane | within +-0.5 ns | -0.234 to -0.040 ns slow, -0.108 to -0.016 ns fast (hand-off lane reports) | run 10, 7fd8923 | met |
-| Fill pins against fill_clk (PHY view) | data within +-0.6 ns of the edge | 4.21 ns of hold and 4.34 ns of setup margin at least (both corners) | hand-off, run 10, 7fd8923 | met |
-| Write-back pins against wb_clk_out (PHY view) | within +-0.5 ns | 0.206 ns early and 0.434 ns late margin at least (both corners) | hand-off, run 10, 7fd8923 | met |
-| Setup and hold in func and shift, both corners, extracted | >= 0 ns | setup +0.112 (slow), hold +0.074 (func, fast), shift hold +0.103 (registers) and +0.060 (wb_valid), fast | sign-off, run 10, 7fd8923 | met |
-| Routed setup before the ECO | - | +0.10 ns (run 08: -0.67 ns) | flow, run 10, 7fd8923 | - |
-| Global routing overflow | 0 (review of run 08, R20) | 150 tracks over, 3 at most on an edge (40 in run 09); detailed routing ends with 0 violations | run 10, 7fd8923 | open |
-| Detailed routing violations | 0 | 0 | run 10, 7fd8923 | met |
-| Static IR drop per rail | <= 3% | 0.18% VDD, 0.15% VSS | sign-off, run 10, 7fd8923 | met |
-| DRC, LVS, antennas | clean | 0 DRC markers, 0 LVS faults, 0 antenna nets | sign-off, run 10, 7fd8923 | met |
+| Power on the workload (ECO 2's goal) | <= 119.5 mW (5% below 1.1's 125.86) | 117.94 mW: clock network 25.97, registers 58.48, SRAMs 13.29, combinational 20.21 | sign-off power, run 15, d5e11b6 | met |
+| Cells moved by the ECO | 0 | 0; 16,209 resized, 0 added, 0 removed, 38,410 nets routed again | sign-off frozen and goals, run 15, d5e11b6 | met |
+| Logic, pins, pin order, outline, placement of release 1.1 | unchanged | 0 changes in each | sign-off frozen, run 15, d5e11b6 | met |
+| Hit throughput (conflict-free hits) | >= 4,000 lookups / 1,000 cycles | 4,000 | sign-off bench, run 15, d5e11b6 | met |
+| Hit latency, west to east port register | <= 8 cycles | 6 | sign-off bench, run 15, d5e11b6 | met |
+| Bench runs, time | 12 runs, < 40 s | 18 of 18 items; 44 s in all, with other jobs on the machine (run 14: 39.1 s) | sign-off bench, run 15 | open |
+| Coverage of lines and branches | >= 90% | 99.9% / 99.7% | sign-off coverage, run 15, d5e11b6 | met |
+| Mutants caught | >= 26 of 30 | 29 of 30 | sign-off mutants, run 15, d5e11b6 | met |
+| Equivalence with the synthesized and the RT-level design | proved | equiv and rtl pass (rtl: 68 of 45,228 points on random runs, as in 1.1) | sign-off, run 15, d5e11b6 | met |
+| Synthesized cells | about 105,000 planned, ceiling 210,000 | 107,185 (release 1.1's synthesis) | sign-off size, run 15 | met |
+| Die area (outline of the RTL freeze) | <= 6,231,700 um2 | 6,231,615 um2 (3,500.16 x 1,780.38 um) | sign-off goals, run 15, d5e11b6 | met |
+| Starting utilization | 62% | 62.0% at synthesis (run 01); 73.5% after ECO 2 (75.0% in 1.1) | runs 01, 15 | met |
+| core_clk skew / insertion delay | 0.6 / 3.0 ns | 0.521 / 2.894 ns (own report, slow, extraction x1.12) | run 15, d5e11b6 | met |
+| fill_clk insertion delay | 2.7 ns | 0.984 ns (own report, slow) | run 15, d5e11b6 | met |
+| Fill lane skew, within / across lanes | 0.5 / 0.8 ns | 0.385 / 0.066 ns slow, 0.164 / 0.028 ns fast (own lane report) | run 15, d5e11b6 | met |
+| Write-back data-to-clock skew per lane | within +-0.5 ns | -0.233 to +0.029 ns slow, -0.108 to -0.009 ns fast (own lane report) | run 15, d5e11b6 | met |
+| Fill and write-back pins (PHY view) | +-0.6 / +-0.5 ns | 4.21 ns fill margin at least; 0.206 ns early and 0.362 ns late write-back margin at least | make eco2-handoff, run 15, d5e11b6 | met |
+| Setup and hold in func and shift, both corners, extracted | >= 0 ns | setup +0.011 ns (slow, func); hold +0.073 ns (func, fast), +0.060 ns (shift, fast) | sign-off slack, run 15, d5e11b6 | met |
+| Scan chains | every flop in a chain | 16 chains, shift simulation 0 mismatches, no flop outside a chain | own scan-sim, run 15, d5e11b6 | met |
+| Detailed routing violations | 0 | 0 after each route of the stage and after fill | run 15, d5e11b6 | met |
+| Static IR drop per rail | <= 3% | 0.17% VDD, 0.13% VSS | sign-off ir, run 15, d5e11b6 | met |
+| DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, no antenna violation | sign-off, run 15, d5e11b6 | met |
+| Record of sign-off's figures | a row in runs/signoff.csv | 16 figures written by the record run, which ended SIGNOFF PASS, 30 passed (runs/15_eco2_record_excerpt.txt) | sign-off --record, run 15 | met |
+| Release run of l2p_eco2 | SIGNOFF PASS | not run yet | sign-off --release, run 15 | open |
+| `make signoff` on a clean checkout | a pass on every line, SIGNOFF PASS at l2p, l2p_eco1 and l2p_eco2 | not run yet | clean clone, run 15 | open |
 
-The clock and lane figures come from the project's own reports on the
-routed database, with its extraction scaled to sign-off's corner, not from
-sign-off. The PHY view and the lane reports are hand-off files (`make
-handoff`); excerpts are in `runs/10_handoff_excerpt.txt`. The throughput
-and latency figures rest on the kit's behavioural SRAM model. One mutant of
-the full draw survives because no stimulus can reach it: the eviction phase
-of miss entry 0, whose wrong index ORs to the same value. In the control
-draw three survive: the replay of a read-modify-write held at 0, the tail
-flag of write-back queue entry 3, which no run fills, and a bank's access
-enable held at 1 (runs/09).
+Not run at sign-off: the kit's extra DRC rules, which the configurations
+leave out since they take the deck past an hour at this size (they ran once
+on release 1.1's GDS and found no marker, and have not run on 1.2's),
+density, and DRC and LVS inside the SRAMs, which sign-off takes as black
+boxes. The throughput and latency figures rest on the kit's behavioural
+SRAM model.
 
-Open and weak, with their reasons in `doc/design_review.rst` and runs/09:
+## Releases
 
-- Global routing ends 40 to 150 tracks over, at the north mouth of the
-  eastern channel of the middle strips and at the east end of bank 6, and
-  the figure moves with the placement. Three attempts at its causes are
-  recorded; detailed routing clears it.
-- The ECO stage checks and repairs shift-mode hold at the registers and
-  SRAM pins only. At the outputs the layout's timer reads the tester's
-  strobe register about 0.14 ns later than sign-off does, so the outputs
-  are left to sign-off's port check (+0.060 ns at wb_valid in run 10).
-- The four-entry write-back queue never holds more than three reads in the
-  bench, and its fourth entry is kept because four is the bound that the
-  write-back engine's limit proves.
-- The compare removed by R23 was shown never to fire in the bench runs;
-  the rule that keeps a slot with a read-modify-write in flight from being
-  evicted is not proved.
+- **1.0**, commit 4778a0a, tag l2p-1.0: the block as frozen at RTL freeze,
+  signed off from a clean clone (runs/10_make_signoff_and_release.rst,
+  which keeps its table of targets).
+- **1.1**, commit 3992e53, tag l2p-1.1: three prefetch accounting
+  registers, added by a functional ECO on 1.0's routed database
+  (eco/README.rst; runs/11 to 14; the table is in
+  runs/14_eco1_whole_copies.rst).
+- **1.2**, the commit that `make signoff` signs off from a clean clone (below), tag l2p-1.2: the same function with 6.3% less power. ECO 2
+  resizes the core_clk tree's leaf inverters to a quarter of their drive
+  and gives the data path's spare slack back as smaller cells, on 1.1's
+  routed database, with every cell in its place (design specification,
+  section 15; runs/15_eco2_power_recovery.rst). Power falls from 125.86 to
+  117.94 mW: the clock network by 6.16 mW, registers by 0.71 mW and
+  combinational cells by 1.05 mW. 16,209 cells are resized and none added,
+  removed or moved; 38,410 nets are routed again.
 
-## Release 1.0
+`make` builds every release from the committed files: `make final` release
+1.0, `make eco1` release 1.1 on it and `make eco2` release 1.2 on that.
 
-Release 1.0 is commit 4778a0a. Its clean `make signoff` printed a pass
-for each of final, signoff-run, scan-sim, xcheck, clock-report, fill-skew,
-wb-skew and utilization, with SIGNOFF PASS and 30 checks passed, in 34 min
-49 s; `signoff run --release` on the same database ended SIGNOFF PASS with
-30 checks passed. The hand-off views are built by `make handoff` from that
-database and are not kept in the repository (integration notes, section
-7). The commits after it add records and documents, and change only the
-default label of the hand-off tables (flow/handoff.mk); it is tagged
-l2p-1.0.
+## Open and weak
 
-## Release 1.1
+Open in release 1.2:
 
-Release 1.1 adds three rc16 registers as a functional ECO on the routed
-database of release 1.0 (eco/README.rst): PREFETCH_FETCHES (0x09),
-PREFETCH_LATE (0x0A) and PREFETCH_HITS (0x0B), specified in the interface
-specification, sections 6.2 and 7, and the design specification, section
-5.4. The plan was reviewed before the patch (design review, R25 to R33).
-The frozen sources are not edited: `make eco1-source` applies
-eco/l2p_eco1.patch to a copy, and `make eco1` runs the ECO stage on
-release 1.0's final database (flow/eco1.mk), with its own sign-off
-configuration, signoff/l2p_eco1.toml, and a second one for the kit's extra
-DRC rules, signoff/l2p_eco1_extra_drc.toml. `make signoff` runs both
-levels, release 1.0 and the ECO, with the own scripts on each, and `make
-eco1-handoff` builds the hand-off views of 1.1 (integration notes,
-section 8).
-
-Release 1.1 is commit 3992e53, tagged l2p-1.1: the build that `make
-signoff` signed off from a clean clone. The commits after it add records
-and documents only.
-
-What changed against 1.0: the three registers and their logic (3,598
-cells added, 31 removed, none resized, none moved, sign-off's frozen
-check); pins, outline, placement of release 1.0's cells and the clock
-trees are kept, and the new flops hang on leaf nets of the trees and in
-the scan chains (961 to 962 flops in each of the 14 core chains).
-
-The ECO stage of commit 48203a5 (run 14, runs/14_eco1_whole_copies.rst)
-copies the cones of eco/l2p_eco1_cones.txt, the cone list that the search
-wrote in run 13 and that is kept since the search's results changed from
-run to run; repairs the new cells' timing at the placement's parasitics
-once the new flops have their clock; adds whole copies of the two cones
-that the patched synthesis rebuilt (check bit 0 of the fill write queue,
-eco/l2p_eco1_whole.txt), which sign-off's equiv left undecided in run 13;
-and repairs the routed layout at sign-off's parasitics until setup meets
-its margin, with the 31 release cells that the first repair shifted put
-back.
-
-![Routed l2p after ECO 1, run 14](doc/images/l2p_eco1_routed.png)
-
-| Target | Limit | Measured for 1.1 | Run, commit | State |
-|---|---|---|---|---|
-| Every limit of release 1.0, whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 30 passed (equiv, rtl, frozen, slack, drc, lvs, goals among them) | sign-off --record, run 14, 48203a5 (runs/14_eco1_record_excerpt.txt) | met |
-| Release run of l2p_eco1 | SIGNOFF PASS | SIGNOFF PASS, 31 passed, the record's 18 figures among them | sign-off --release, run 14, 48203a5 (runs/14_eco1_release_excerpt.txt) | met |
-| Hit throughput, conflict-free hits | >= 4,000 / 1,000 cycles | 4,000 | sign-off bench on the patched copy, run 14 | met |
-| Hit latency | <= 8 cycles | 6 | the same | met |
-| Bench runs | 12 runs, < 40 s | 12 runs, 18 of 18 items; 39.1 s (sign-off figure rtl_simulation_s) | sign-off bench, run 14 | met |
-| Mutants, coverage | sign-off's bars | 29 of 30 caught (control draw 17 of 20); lines 99.9%, branches 99.7% | sign-off, run 14 | met |
-| Cells moved in the ECO | 0 | 0 of release 1.0's cells; 3,598 added, 31 removed, none resized | sign-off frozen and goals, run 14, 48203a5 | met |
-| Detailed routing violations | 0 | 0 after each route of the stage and after fill | run 14, 48203a5 | met |
-| Setup slack, slow corner, functional | >= 0 | +0.036 ns (sign-off; the stage's own +0.02 ns) | sign-off, run 14, 48203a5 | met |
-| Hold slack, fast corner | >= 0 | +0.074 ns functional; shift mode +0.098 ns at the registers, +0.055 ns at wb_valid | sign-off, run 14, 48203a5 | met |
-| Scan chains | every flop in a chain, balanced | 16 chains, 14 of 961 to 962 flops and two of 88 and 110; shift simulation 0 mismatches | own scan-sim, run 14, 48203a5 | met |
-| core_clk skew / insertion delay | 0.6 / 3.0 ns | 0.506 / 2.864 ns (own report, slow, extraction x1.12) | run 14, 48203a5 | met |
-| fill_clk insertion delay | 2.7 ns | 0.986 ns (own report, slow) | run 14, 48203a5 | met |
-| Fill lane skew, within / across lanes | 0.5 / 0.8 ns | 0.384 / 0.067 ns slow, 0.164 / 0.028 ns fast (own lane report) | run 14, 48203a5 | met |
-| Write-back data-to-clock skew per lane | within +-0.5 ns | -0.234 to -0.040 ns slow, -0.108 to -0.016 ns fast (own lane report) | run 14, 48203a5 | met |
-| Fill and write-back pins (PHY view) | +-0.6 / +-0.5 ns | 4.21 ns fill margin at least; 0.206 ns early and 0.434 ns late write-back margin at least | make eco1-handoff, run 14, e3959e3 | met |
-| Static IR drop per rail | <= 3% | 0.18% VDD, 0.15% VSS | sign-off, run 14, 48203a5 | met |
-| Utilization after routing | - | 75.0% (release 1.0: 74.3%) | sign-off, run 14 | - |
-| Kit's extra DRC rules | clean | 0 markers, 862 rules | sign-off --only drc with extra_rules, run 14, 48203a5 (runs/14_eco1_extra_drc_excerpt.txt) | met |
-| `make signoff` on a clean checkout | a pass on every line, SIGNOFF PASS at both levels | 16 of 16 lines pass; SIGNOFF PASS l2p (30 passed) and l2p_eco1 (31 passed); the same databases as the working checkout | clean clone of 3992e53, run 14 (runs/14_make_signoff_excerpt.txt) | met |
-
-Runs 11 to 13 (runs/11_eco1_first_trial.rst,
-runs/12_eco1_placement_and_repair.rst,
-runs/13_eco1_repair_at_placement.rst) did not close the route, then the
-timing, then the equivalence of the stage; run 14 gives the causes of the
-last and the fix.
-
-Open and weak in 1.1:
-
-- the ECO's setup margin is small: +0.02 ns in the stage's own timing,
-  +0.036 ns at sign-off, against release 1.0's +0.112 ns; the worst
-  endpoints are a query result of the miss table, a release path (its
-  slack in release 1.0: +0.866 ns) whose first release gates now drive
-  the ECO's taps and wires, and the new counters (runs/14);
-- the stage is sensitive to its inputs: a cone list with other choices
-  of equal function, or the copies placed with the other new cells, left
-  the routed repair at -0.44 ns (run 14's first attempt), and the
-  placement repair's margin of 1.2 ns was chosen from trials whose
-  outcomes did not fall in order (run 13). The kept cone list and the
-  step order make the stage repeat exactly; they do not make it robust;
-- the cone search is not part of the build: the layout reads the kept
-  list, which sign-off's equiv proves in the result; a new patch needs
-  the search run again and its list kept;
-- sign-off's mutant check on the patched copy leaves four survivors, all
-  in logic of release 1.0; the fifth, in the ECO's logic, got a test in
-  a107abb;
-- the random and workload runs check the three registers only as ranges,
-  which are loose in the workload run; the directed cases of the prefetch
-  run are exact;
-- saturation of the three registers needs 65,535 prefetch fills and is
-  not run.
+- the setup margin is small: +0.011 ns at sign-off, +0.021 ns at the
+  stage's own extraction, which read ECO 1's layout 14 ps below sign-off
+  and ECO 2's 10 ps above it. The recovery leaves many paths near its
+  floor: the tenth worst setup endpoint lies at +0.035 ns, where release
+  1.1's lay at +0.104 ns (runs/15);
+- the bench's runs took 44 s in each of run 15's sign-off runs, over the
+  40 s of the specification (section 14), with other jobs of the stage on
+  the machine; in run 14 they took 39.1 s. The bench is held as it is;
+- the route of the resized cells' nets does not keep the release's wires:
+  the rerouted nets carry a median 4% and up to twice the capacitance, and
+  the data path kept 1.05 mW of the 1.9 mW estimated before routing. The
+  routed step then took 15 rounds to give back the sizes that timing
+  needed; the stage repeats exactly at 8 threads, and its behaviour with
+  other settings is not known;
+- the power in scan shift is an estimate by the layout timer, which reads
+  the registers below sign-off (integration notes, section 9);
+- from release 1.1: the ECO 1 stage's sensitivity to its cone list and the
+  cone search outside the build; four mutant survivors in release logic;
+  the three accounting registers checked only as ranges in the random and
+  workload runs, and their saturation not run;
+- from release 1.0: global routing ends with overflow that detailed
+  routing clears; shift-mode hold at the outputs is left to sign-off's
+  port check; the write-back queue's fourth entry is never filled by the
+  bench (runs/09, design review).
 
 ## Using it
 
@@ -215,9 +116,12 @@ step each one runs.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off function checks (lock, design, bench, mutants, coverage), the four-state check, the write-back queue bound, the flow at full size to GDS, the ECO stage's self-test, the early sign-off run, the floorplan check, sign-off's layout and timing checks on the routed layout, and the scan shift simulation, the equivalence proof and the clock, lane and utilization reports of the routed database, each with its self-test |
-| `make signoff` | every stage from synthesis to the GDS, the whole `signoff run`, then the scan shift simulation, the four-state check, the clock tree report, the lane reports at both corners and utilization on that database, then the same for ECO 1 (the stage, `signoff run signoff/l2p_eco1.toml` and the own scripts on its database and the patched RTL), one line each; runs outside CI |
+| `make signoff` | every stage from synthesis to the GDS, the whole `signoff run`, then the scan shift simulation, the four-state check, the clock tree report, the lane reports at both corners and utilization on that database, then the same for ECO 1 (the stage, `signoff run signoff/l2p_eco1.toml` and the own scripts on its database and the patched RTL) and for ECO 2 (the stage, `signoff run signoff/l2p_eco2.toml` and the own scripts on its database), one line each; runs outside CI |
 | `make eco1`, `make eco1-source`, `make eco1-paths` | ECO 1 on release 1.0's final database, each step with its database under `build/eco1/layout/`; the patched copy of the sources; the ten worst setup and hold paths of the ECO against release 1.0 |
 | `make eco1-handoff`, `make eco1-changes`, `make eco1-cone-search` | the hand-off views of release 1.1 in `build/eco1/handoff/`; cells added, removed, resized and moved against release 1.0; the cone search again, into `build/eco1/cones/search/`, for comparison with the kept list eco/l2p_eco1_cones.txt |
+| `make eco2`, `make eco2-paths`, `make eco2-changes`, `make eco2-handoff` | ECO 2 on release 1.1's final database, each step with its database under `build/eco2/layout/`; the ten worst setup and hold paths against release 1.1; cells resized and moved; the hand-off views of release 1.2 in `build/eco2/handoff/` |
+| `make eco1-power`, `make eco2-power`, `make eco2-power-estimate`, `make eco2-shift-power` | the power of a sign-off run by group, clock domain and cell kind (`ECO1_POWER_RUN`, `ECO2_POWER_RUN` name the run's folder); the timer's estimate of both databases on a sign-off run's workload activity; the estimate of scan shift power from the shift simulation's activity; `make power-breakdown-selftest` feeds each a bad input |
+| `make eco1-changes-picture`, `make eco2-changes-picture` | the cells that each ECO added, resized or removed, drawn over the placement that it started from |
 | `make handoff` | the hand-off views from the final database: merged GDS, abstract LEF, Liberty at both corners with their readback, netlists, SPEF at maximum and minimum RC, SDC of both modes, the flash PHY view and the lane reports (integration notes, section 7); `make handoff-selftest` damages each input once |
 | `make place` | synthesis and the layout stages up to detailed placement, a DEF under `build/l2p/STAGE/` for each |
 | `make cts`, `make groute`, `make droute`, `make eco`, `make final` | the clock trees, global and detailed routing, the timing ECO of the routed layout at sign-off's parasitics, and the final reports with the GDS |
