@@ -241,3 +241,37 @@ of the first build (3_settle 8c531d626d49, 5_fill 3c5366a06f19, final
 
 ``make eco2-handoff`` built release 1.2's views from that database: every
 check passed (runs/15_handoff_excerpt.txt; integration notes, section 9).
+
+7 Record, release run and make signoff on a clean checkout
+----------------------------------------------------------
+
+`signoff run signoff/l2p_eco2.toml --record -j 12` on the stage's
+database wrote l2p_eco2's 16 figures to runs/signoff.csv and ended
+SIGNOFF PASS, 30 passed (runs/15_eco2_record_excerpt.txt); commit a6f2804
+holds the row.
+
+`make signoff SIGNOFF_JOBS=10` then ran on a clean clone of a6f2804 beside
+the project, with build/ linked to an empty folder. The first attempt at
+the release run in the working checkout, started beside it, was killed by
+the kernel for want of memory 21 minutes in, when the clone's sign-off of
+ECO 1 ran at the same time; the clone went on unharmed. The second
+attempt ran while the clone built ECO 2, and the clone was paused by hand
+at its final layout step from 15:00 to 15:17, so that the two sign-off
+runs never overlapped. `signoff run signoff/l2p_eco2.toml --release -j 10`
+ended SIGNOFF PASS, 31 passed, the record's 18 figures among them; the
+bench's runs took 38.5 s (runs/15_eco2_release_excerpt.txt).
+
+The clean clone's `make signoff` printed a pass on each of its 24 lines and
+SIGNOFF PASS at l2p (30 passed), l2p_eco1 (31 passed) and l2p_eco2 (31
+passed, the record's 18 figures among them), in 11,603 s of wall time,
+16 min 40 s of it paused (runs/15_make_signoff_excerpt.txt). Release 1.0's
+databases have run 10's SHA-256 (5_route 25d1630e4e7c, 6_final
+26b40f3b85af), ECO 1's run 14's (final 9b93704b472b, DEF 0c7b967e7319), and
+ECO 2's the working checkout's for every step (2_route c4e4a60e2935,
+3_settle 8c531d626d49, 5_fill 3c5366a06f19) and for the final database and
+DEF (265b4c79a0fd, 5e6697ac6a9f). The bench's runs took 41.4 s in the
+clone's sign-off of ECO 2, over the specification's 40 s (a note of
+sign-off, not a failure).
+
+Release 1.2 is commit a6f2804, tagged l2p-1.2; the commits after it add
+records and documents only.

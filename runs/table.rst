@@ -55,7 +55,7 @@ tB    (11)     global route                                       199
 15a   (15)     ECO 2 route        -2.209                  +0.082            0
 15b   (15)     ECO 2 route        -1.117                  +0.083            0
 15c   (15)     ECO 2 settle       -0.063                  +0.078            0
-15    d5e11b6  GDS, sign-off      +0.011 (7)  0.00        +0.060            0       2,247,561
+15    d5e11b6  GDS, SIGNOFF PASS  +0.011 (7)  0.00        +0.060            0       2,247,561
 ====  =======  =================  ==========  ==========  ======  ========  ======  ===============
 
 (1) All of it in the write-back output window against wb_clk_out, which
@@ -113,8 +113,9 @@ cells routed with ECO 1's layer adjustments, 15b without adjustment, 15c
 the routed step that gives sizes back, stopped at a path with no resized
 cell left. Row 15 is sign-off's run of signoff/l2p_eco2.toml on the
 database of commit d5e11b6 (power 117.94 mW; hold: shift mode at the fast
-corner), which failed only the record, for want of its row.
+corner), which failed only the record, for want of its row; the record
+run, the release run and the clean clone's run of a6f2804 then passed.
 
 runs/signoff.csv is written by the sign-off command's --record runs: of
-run 10 for l2p and of run 14 for l2p_eco1. It holds the figures that later
-runs are compared with.
+run 10 for l2p, of run 14 for l2p_eco1 and of run 15 for l2p_eco2. It
+holds the figures that later runs are compared with.

@@ -10,7 +10,13 @@ source-synchronous port. It is one flat block, l2p_top, in IHP SG13G2 at
 
 ![Routed l2p (release 1.0, whose placement the ECOs keep): strips S1 and S4 on the core edges, S2 and S3 back to back in the middle, the fill and write-back rings at the east corners](doc/images/l2p_routed.png)
 
-**Release 1.2 (power recovery ECO 2): SIGNOFF PASS of its configuration in run 15 (the record run, 30 passed); the release run and `make signoff` on a clean checkout are under way.**
+**Release 1.2 (power recovery ECO 2): SIGNOFF PASS (commit a6f2804, tag
+l2p-1.2).** `make signoff` from a clean clone of a6f2804 rebuilt releases
+1.0 and 1.1 with their hashes and ECO 2 with run 15's, and ended SIGNOFF
+PASS at l2p, l2p_eco1 and l2p_eco2 with every own script passing on each
+database; `signoff run signoff/l2p_eco2.toml --release` on the same
+database ended SIGNOFF PASS (runs/15_eco2_power_recovery.rst). Power on the
+workload is 117.94 mW, 6.3% below release 1.1.
 
 ## Targets and results of release 1.2
 
@@ -27,7 +33,7 @@ from the project's own reports on that database, the others from sign-off.
 | Logic, pins, pin order, outline, placement of release 1.1 | unchanged | 0 changes in each | sign-off frozen, run 15, d5e11b6 | met |
 | Hit throughput (conflict-free hits) | >= 4,000 lookups / 1,000 cycles | 4,000 | sign-off bench, run 15, d5e11b6 | met |
 | Hit latency, west to east port register | <= 8 cycles | 6 | sign-off bench, run 15, d5e11b6 | met |
-| Bench runs, time | 12 runs, < 40 s | 18 of 18 items; 44 s in all, with other jobs on the machine (run 14: 39.1 s) | sign-off bench, run 15 | open |
+| Bench runs, time | 12 runs, < 40 s | 18 of 18 items; 38.5 s in the release run, 41.4 s in the clean clone's run, 44 s in the first two runs (with the stage's other jobs on the machine) | sign-off bench, run 15 | open |
 | Coverage of lines and branches | >= 90% | 99.9% / 99.7% | sign-off coverage, run 15, d5e11b6 | met |
 | Mutants caught | >= 26 of 30 | 29 of 30 | sign-off mutants, run 15, d5e11b6 | met |
 | Equivalence with the synthesized and the RT-level design | proved | equiv and rtl pass (rtl: 68 of 45,228 points on random runs, as in 1.1) | sign-off, run 15, d5e11b6 | met |
@@ -45,8 +51,8 @@ from the project's own reports on that database, the others from sign-off.
 | Static IR drop per rail | <= 3% | 0.17% VDD, 0.13% VSS | sign-off ir, run 15, d5e11b6 | met |
 | DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, no antenna violation | sign-off, run 15, d5e11b6 | met |
 | Record of sign-off's figures | a row in runs/signoff.csv | 16 figures written by the record run, which ended SIGNOFF PASS, 30 passed (runs/15_eco2_record_excerpt.txt) | sign-off --record, run 15 | met |
-| Release run of l2p_eco2 | SIGNOFF PASS | not run yet | sign-off --release, run 15 | open |
-| `make signoff` on a clean checkout | a pass on every line, SIGNOFF PASS at l2p, l2p_eco1 and l2p_eco2 | not run yet | clean clone, run 15 | open |
+| Release run of l2p_eco2 | SIGNOFF PASS | SIGNOFF PASS, 31 passed, the record's 18 figures among them (runs/15_eco2_release_excerpt.txt) | sign-off --release, run 15, a6f2804 | met |
+| `make signoff` on a clean checkout | a pass on every line, SIGNOFF PASS at l2p, l2p_eco1 and l2p_eco2 | 24 of 24 lines pass; SIGNOFF PASS l2p (30 passed), l2p_eco1 (31) and l2p_eco2 (31); the same databases as the working checkout (runs/15_make_signoff_excerpt.txt) | clean clone of a6f2804, run 15 | met |
 
 Not run at sign-off: the kit's extra DRC rules, which the configurations
 leave out since they take the deck past an hour at this size (they ran once
@@ -64,14 +70,15 @@ SRAM model.
   registers, added by a functional ECO on 1.0's routed database
   (eco/README.rst; runs/11 to 14; the table is in
   runs/14_eco1_whole_copies.rst).
-- **1.2**, the commit that `make signoff` signs off from a clean clone (below), tag l2p-1.2: the same function with 6.3% less power. ECO 2
+- **1.2**, commit a6f2804, tag l2p-1.2: the same function with 6.3% less power. ECO 2
   resizes the core_clk tree's leaf inverters to a quarter of their drive
   and gives the data path's spare slack back as smaller cells, on 1.1's
   routed database, with every cell in its place (design specification,
   section 15; runs/15_eco2_power_recovery.rst). Power falls from 125.86 to
   117.94 mW: the clock network by 6.16 mW, registers by 0.71 mW and
   combinational cells by 1.05 mW. 16,209 cells are resized and none added,
-  removed or moved; 38,410 nets are routed again.
+  removed or moved; 38,410 nets are routed again. The commits after
+  a6f2804 add records and documents only.
 
 `make` builds every release from the committed files: `make final` release
 1.0, `make eco1` release 1.1 on it and `make eco2` release 1.2 on that.
@@ -85,9 +92,10 @@ Open in release 1.2:
   and ECO 2's 10 ps above it. The recovery leaves many paths near its
   floor: the tenth worst setup endpoint lies at +0.035 ns, where release
   1.1's lay at +0.104 ns (runs/15);
-- the bench's runs took 44 s in each of run 15's sign-off runs, over the
-  40 s of the specification (section 14), with other jobs of the stage on
-  the machine; in run 14 they took 39.1 s. The bench is held as it is;
+- the bench's runs take about 40 s: 38.5 s in the release run, 41.4 s in
+  the clean clone's sign-off of ECO 2, 44 s in the first two runs with the
+  stage's other jobs on the machine (run 14: 39.1 s), against the 40 s of
+  the specification (section 14). The bench is held as it is;
 - the route of the resized cells' nets does not keep the release's wires:
   the rerouted nets carry a median 4% and up to twice the capacitance, and
   the data path kept 1.05 mW of the 1.9 mW estimated before routing. The
