@@ -25,9 +25,11 @@ Clock       Source                       Requirement
 =========== ============================ ===================================================
 core_clk    chip clock generator         130 MHz, also clocks the command block and the
                                          dispatcher
-fill_clk    flash PHY                    100 MHz, forwarded with the fill data, 50% duty
-                                         cycle, asynchronous to core_clk
-wb_ref_clk  flash PHY                    100 MHz, asynchronous to both of the above
+fill_clk    flash PHY                    100 MHz, the only frequency supported, forwarded
+                                         with the fill data, 50% duty cycle, asynchronous
+                                         to core_clk
+wb_ref_clk  flash PHY                    100 MHz, the only frequency supported,
+                                         asynchronous to both of the above
 wb_clk_out  the block                    wb_ref_clk forwarded with the write-back data
 scan_clk    tester                       25 MHz, shift mode only
 =========== ============================ ===================================================

@@ -158,10 +158,10 @@ Code Lookup                        Update open            Update close          
 ==== ============================= ====================== ========================= ================
 
 A request answered with code 1 or 2 has changed nothing, so an open with
-either code has neither written nor pinned. A request that arrives while a
-failed fill still has requests waiting to be answered gets the same code. The
-controller retries such requests, and a retry made after the last of them
-has been answered fetches the segment again.
+either code has neither written nor pinned. A request that reaches stage 1
+while a failed fill still has requests waiting to be answered gets the same
+code. The controller retries such requests, and a retry made after the last
+of them has been answered fetches the segment again.
 
 3.2 Fetch requests
 ------------------
@@ -262,8 +262,9 @@ eviction or reset, meet on one address or resource.
        to it waits behind them, even after the fill has been installed.
    * - Fill that fails its CRC
      - The segment is not installed. Every request waiting on it, and every
-       request to it that arrives before the last of them is answered, gets
-       code 1. A request made after that fetches the segment again.
+       request to it that reaches stage 1 before the last of them is
+       answered, gets code 1. A request made after that fetches the segment
+       again.
    * - Segment being evicted
      - A dirty segment chosen for eviction is no longer resident. A request
        to it misses, and the segment is fetched again only after its
@@ -308,10 +309,14 @@ eviction or reset, meet on one address or resource.
      - The frame carries the word as it was read, with a CRC that matches
        it, and ECC_UNCORRECTABLE counts the read.
    * - Configuration access
-     - A configuration beat takes effect in port order. STATUS is read as
-       stage 1 sees the block when the beat passes it, so requests accepted
-       earlier are counted, while their fills and write-backs may still be
-       under way.
+     - A configuration beat takes effect in port order, except that the
+       counters take their events at the edges of section 7, which can come
+       after the read or clear of a later beat. Such a read misses the
+       event, and such a clear keeps it. STATUS is read as stage 1 sees the
+       block when the beat passes it, so requests accepted earlier are
+       counted, while their fills and write-backs may still be under way.
+       The in-flight field counts an entry allocated in stage-1 cycle c from
+       edge c+2.
    * - Prefetch accounting
      - See section 6.2 (new in release 1.1).
    * - Fills and resets
@@ -362,6 +367,9 @@ complete stage 1. Replayed lookups and updates do not train the trackers.
    without a fetch, unless a demand request has merged onto it (section
    5.2).
 
+LBAs wrap modulo 2^32 and segments modulo 2^24, so a run continues from LBA
+0xFFFFFFFF to 0, and segment 0 follows segment 0xFFFFFF.
+
 The prefetch depth (1 to 4) and the enable are in CONTROL. With prefetch
 disabled no candidate is presented.
 
@@ -386,9 +394,10 @@ merges onto it (section 5.2), and is then served as a demand miss.
 A prefetch entry that is dropped (rule 7) counts nothing. A prefetch fetch
 whose fill fails its CRC, or that fill_rst_n aborts, has counted in
 PREFETCH_FETCHES and never counts in PREFETCH_HITS, and a request that
-merges onto it afterwards counts it in PREFETCH_LATE. Updates, replayed
-requests and the candidate's own match count nowhere and leave an
-installation's hit open. A segment that leaves its slot (section 5.1)
+merges onto it afterwards counts it in PREFETCH_LATE. The first request to
+merge may be a lookup, an open or a close. Updates and replayed requests
+count no hit, the candidate's own match counts nowhere, and none of them
+closes an installation's hit. A segment that leaves its slot (section 5.1)
 before a lookup reads it counts no hit, and a lookup that reads it in the
 cycle in which a miss takes its slot still counts.
 
@@ -423,8 +432,7 @@ request in stage 1 in that cycle or earlier waits for the fill and counts in
 PREFETCH_LATE, and a lookup in stage 1 in a later cycle reads the slot and
 counts in PREFETCH_HITS.
 
-A configuration beat in stage 1 in cycle w reads each count as it stood at
-edge w, and a clear in cycle w keeps the events counted at edge w+1.
+The counts are read and cleared as section 7 gives.
 
 - PREFETCH_FETCHES counts a fetch at its edge f. A read in cycle w includes
   the fetches with f at w or earlier, and a clear in cycle w keeps those
@@ -473,18 +481,50 @@ The access types work as follows.
 - rw: a read returns the value, and a write returns the value written.
 - ro: a write is ignored and returns the current value.
 - rc16: a 16-bit counter that saturates at 0xFFFF. A read returns the count.
-  A write of any value clears it and returns 0. Events in the cycle of the
-  clear are counted after it, so none is lost.
+  A write of any value clears it and returns 0.
 - Any other address returns 0 with code 3. Before release 1.1 this held for
   0x09 to 0x0B too.
 
-When ECC_INJECT is armed, the next update write flips bit a of the stored
-64-bit codeword, and also bit b when double is set, after which arm clears
-itself. Bits a and b must differ. A later read of that word is corrected and
-counted in ECC_CORRECTED after a single flip, and answered with code 3 and
-counted in ECC_UNCORRECTABLE after a double flip (an update of such a word is
-given in section 5.2). All registers return to
-their reset values at core_rst_n.
+A configuration beat in stage 1 in cycle w (section 6.2) reads each count as
+it stood at edge w, and a clear in cycle w keeps the events counted at edge
+w+1. Section 6.2 gives the edges of the three accounting counters, and the
+other counters take each event at the edge below.
+
+================= ================================================= ==========
+Counter           Event                                             Edge
+================= ================================================= ==========
+PROTOCOL_ERRORS   beat of type 3 accepted at edge a, whether or not a+2
+                  stage 1 holds
+PROTOCOL_ERRORS   bad close in stage 1 in cycle c, new or replayed  c+2
+REFUSED_OPENS     refused open in stage 1 in cycle c, new or        c+2
+                  replayed
+PROTOCOL_ERRORS   fill beat with no fetch outstanding, captured in  k+7 or k+8
+                  cycle k
+ECC_CORRECTED,    word read by a lookup or an open answered on the  d+1
+ECC_UNCORRECTABLE dispatcher port at edge d
+ECC_CORRECTED,    word read for a write-back frame committed at     before e
+ECC_UNCORRECTABLE edge e
+CRC_ERRORS        fill whose trailer fails its check in cycle t     t+2
+FILL_ABORTS       fills aborted by a fall of fill_rst_n in cycle g  g+4
+================= ================================================= ==========
+
+Here k is the cycle that holds the falling fill_clk edge capturing the beat
+at the pins, and t is the cycle in which the reader checks the trailer, as
+for an installation (section 6.2). The two fill rows hold while the fill
+ring is otherwise empty and the reader is not pausing after a trailer, and
+they move one edge later when a pointer synchronizer resolves late.
+FILL_ABORTS counts at g+5 when the fall is close to an edge. A frame leaves
+the write-back port only after its commit, so the reads for it are counted
+by then.
+
+When ECC_INJECT is armed, the next open to pass stage 1 as a write after
+the arming beat (an open queued on a fill passes at its replay) flips bit a
+of the stored 64-bit codeword, and also bit b when double is set, after
+which arm clears itself. Bits a and b must differ. A later read of that word
+is corrected and counted in ECC_CORRECTED after a single flip, and answered
+with code 3 and counted in ECC_UNCORRECTABLE after a double flip (an update
+of such a word is given in section 5.2). All registers return to their reset
+values at core_rst_n.
 
 
 8 Fill frames
@@ -619,9 +659,9 @@ below gives what each reset alone does at the ports.
    * - fill_rst_n
      - The fill port takes no beat while the fill side is in reset. Every
        fill whose fetch was issued before the core side saw the reset is
-       aborted. The requests waiting on it, and those that arrive for it
-       before the last of them is answered, get code 2, and FILL_ABORTS
-       counts each aborted fill. Because the reset reaches the fetch issue
+       aborted. The requests waiting on it, and those that reach stage 1
+       for it before the last of them is answered, get code 2, and
+       FILL_ABORTS counts each aborted fill. Because the reset reaches the fetch issue
        through a synchronizer, disp_fetch_valid can still be 1 in the first
        four core_clk cycles after the fall, at the third rising edge after
        it or the fourth when the fall is close to an edge. Such a fetch

@@ -275,11 +275,15 @@ discards that beat alone. A new fetch is then issued, and the reader takes
 the old frame's next beat as the first beat of the new frame, so every
 later frame is matched one frame late.
 
-Rule: the fill reader counts the beats of every frame. A frame whose first
-beat finds no fetch outstanding is discarded whole, 257 beats, like an
-orphan frame, and counts once as a protocol error (event_unexpected_beat
-pulses once per frame). fill_orphan is 1 while the reader is inside such a
-frame.
+Rule: the fill reader counts the beats of every frame. A frame that was
+under way at a core reset, or whose first beat is read during a core reset
+or in the 8 core_clk cycles after it, is discarded whole, 257 beats, and
+counts nothing. fill_orphan is 1 while the reader is inside such a frame.
+Any other beat read while no fetch is outstanding is discarded alone and
+counts as a protocol error (event_unexpected_beat pulses once per beat), so
+a whole frame read while no fetch is outstanding counts 257 times. The
+message model discards whole every frame whose first beat finds no fetch
+outstanding, a case that it reaches only after a core reset.
 
 6.3 Fetch hold after core reset
 -------------------------------

@@ -559,9 +559,13 @@ port.
 core_rst_n moves no ring pointer except the core write pointer of the
 write-back ring, which returns to the committed pointer and so abandons a
 partly written frame. Each PHY-side reset clears its own domain's pointer,
-and the core side re-aligns its pointers to it instead of clearing them. A
-Gray pointer therefore changes by more than one bit only while the other
-side is not using it.
+and the core side re-aligns its pointers to it instead of clearing them.
+The fill write pointer and the write-back read pointer therefore change by
+more than one bit only while the other side is not using them. The committed
+pointer moves a whole frame, 258 words, at each commit, so up to four of its
+bits change at once while the write-back side polls it. That side only
+compares it with its own read pointer, and any change means at least one
+complete frame, so a sample that mixes old and new bits is safe.
 
 - Fill ring: fill_rst_n clears the write pointer in the fill domain. The core
   read pointer follows the synchronized write pointer while the core copy of

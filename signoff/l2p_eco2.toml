@@ -84,8 +84,13 @@ reason = "scan flops are swapped in after the floorplan and stitched after a fir
 # ============================================================================
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fill_engine.write_gray", "u_wb_engine.read_gray", "u_wb_engine.commit_gray"]
+from = ["u_fill_engine.write_gray", "u_wb_engine.read_gray"]
 reason = "Gray ring pointers, one two-flop synchronizer a bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_wb_engine.commit_gray"]
+reason = "Gray committed pointer, moves one frame per change and is used only to see that it changed, one two-flop synchronizer a bit"
 
 [[crossing]]
 scheme = "reset"
