@@ -346,7 +346,9 @@ equivalence-selftest: $(CHECK_DIR)/l2p_top.v
 # takes its latency from the same corner as the data
 L2P_START_UTILIZATION := $(shell sed -n 's/^export L2P_START_UTILIZATION *= *//p' flow/config.mk)
 
-report = { L2P_DB=$(CHECK_DB) L2P_CORNER=$(2) L2P_SDC=$(3) L2P_CLOCKS=$(CHECK_CLOCKS) \
+# A miss that signoff/pending lists under the make target's name (the
+# ECO's own, for the ECO levels) leaves the report open, not failed.
+report = { L2P_DB=$(CHECK_DB) L2P_CORNER=$(2) L2P_SDC=$(3) L2P_CLOCKS=$(CHECK_CLOCKS) L2P_PENDING_KEY=$(or $(PENDING_KEY),$@) \
   L2P_PARASITICS=$(CHECK_PARASITICS) L2P_RUN="$(CHECK_RUN)" L2P_START_UTILIZATION=$(L2P_START_UTILIZATION) \
   PLATFORM_DIR=$(PLATFORM_DIR) $(call report_script,flow/reports/$(1).tcl) > $(CHECK_DIR)/$(1).$(2).log 2>&1; \
   result=$$?; sed -n '/^== /,$$p' $(CHECK_DIR)/$(1).$(2).log; \
@@ -402,20 +404,25 @@ layer-capacitance: CHECK_PARASITICS = extracted
 layer-capacitance: export L2P_TABLE = $(CHECK_DIR)/layer_capacitance.txt
 
 # Bad inputs: the placed database timed as if it had its trees, wb_clk_out
-# 2 ns late, and a database without a floorplan. Every report must fail.
+# 2 ns late, a database without a floorplan, and a pending row for the clock
+# report whose figures are not the report's. Every report must fail.
 SELFTEST_DIR := build/checks/selftest
 
 .PHONY: clock-reports-selftest
 clock-reports-selftest:
 	rm -rf $(SELFTEST_DIR)
 	-$(MAKE) --no-print-directory -s -k clock-report fill-skew CHECK_STAGE=place CHECK_CLOCKS=propagated \
-	  CHECK_DIR=$(SELFTEST_DIR)
+	  CHECK_DIR=$(SELFTEST_DIR) PENDING_KEY=selftest
 	-$(MAKE) --no-print-directory -s wb-skew CHECK_STAGE=place CHECK_DIR=$(SELFTEST_DIR) \
-	  REPORT_SDC=tests/cases/late_forwarded_clock.sdc
-	-$(MAKE) --no-print-directory -s utilization CHECK_DB=$(RESULTS)/1_synth.odb CHECK_DIR=$(SELFTEST_DIR)
+	  REPORT_SDC=tests/cases/late_forwarded_clock.sdc PENDING_KEY=selftest
+	-$(MAKE) --no-print-directory -s utilization CHECK_DB=$(RESULTS)/1_synth.odb CHECK_DIR=$(SELFTEST_DIR) \
+	  PENDING_KEY=selftest
 	for log in clock_tree.slow fill_lanes.slow fill_lanes.fast wb_lanes.slow wb_lanes.fast utilization.slow; do \
 	  grep -H "REPORT FAIL" $(SELFTEST_DIR)/$$log.log || exit 1; \
 	done
+	-$(MAKE) --no-print-directory -s clock-report CHECK_STAGE=final CHECK_DIR=$(SELFTEST_DIR)/stale \
+	  L2P_PENDING_FILE=$(CURDIR)/tests/cases/stale_pending
+	grep -H "REPORT FAIL" $(SELFTEST_DIR)/stale/clock_tree.slow.log
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -441,7 +448,8 @@ signoff:
 	for step in $(SIGNOFF_STEPS); do \
 	  log=build/signoff/make_$$step.log; \
 	  if $(MAKE) --no-print-directory $$step CHECK_STAGE=final > $$log 2>&1; then \
-	    echo "pass  $$step"; \
+	    if grep -q "^REPORT OPEN" $$log; then echo "open  $$step, listed in signoff/pending"; status=1; \
+	    else echo "pass  $$step"; fi; \
 	  else \
 	    echo "FAIL  $$step, see $$log"; status=1; \
 	  fi; \
@@ -466,7 +474,7 @@ eco1-xcheck: eco1-source
 	$(MAKE) --no-print-directory xcheck XCHECK=build/eco1/xcheck RTL_FILES="$(ECO1_RTL_FILES)"
 
 eco1-scan-sim eco1-clock-report eco1-fill-skew eco1-wb-skew eco1-utilization: build/eco1/final/l2p_top.gds
-	$(MAKE) --no-print-directory $(patsubst eco1-%,%,$@) CHECK_STAGE=final \
+	$(MAKE) --no-print-directory $(patsubst eco1-%,%,$@) CHECK_STAGE=final PENDING_KEY=$@ \
 	  CHECK_DB=build/eco1/final/l2p_top.odb CHECK_DIR=$(ECO1_CHECKS) \
 	  CHECK_RUN="build/eco1, commit $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)"
 
@@ -485,7 +493,7 @@ eco2-xcheck: eco1-source
 	$(MAKE) --no-print-directory xcheck XCHECK=build/eco2/xcheck RTL_FILES="$(ECO1_RTL_FILES)"
 
 eco2-scan-sim eco2-clock-report eco2-fill-skew eco2-wb-skew eco2-utilization: build/eco2/final/l2p_top.gds
-	$(MAKE) --no-print-directory $(patsubst eco2-%,%,$@) CHECK_STAGE=final \
+	$(MAKE) --no-print-directory $(patsubst eco2-%,%,$@) CHECK_STAGE=final PENDING_KEY=$@ \
 	  CHECK_DB=build/eco2/final/l2p_top.odb CHECK_DIR=$(ECO2_CHECKS) \
 	  CHECK_RUN="build/eco2, commit $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)"
 

@@ -1066,4 +1066,5 @@ combinational cells fell from 21.26 to 20.21 mW: measure 2 gained 1.05 mW
 of the 1.9 mW estimated, since the routed layout needed 2,677 of its cells
 back at their sizes and the rerouted nets carry more capacitance than the
 release's routes (runs/15_eco2_power_recovery.rst). Setup at sign-off is
-+0.011 ns, core_clk's skew 0.521 ns and insertion delay 2.894 ns.
++0.011 ns. With the constraints' derates, core_clk's skew is 0.784 ns and
+its insertion delay 3.038 ns, against 0.767 and 3.007 ns in release 1.1.

@@ -4,8 +4,9 @@
 source [file join [file dirname [info script]] load.tcl]
 begin_report "Clock trees"
 
-# Tree figures leave out the derates for OCV, which sign-off applies to paths
-unset_timing_derate
+# The figures carry the constraints' derates for OCV, as the targets do: the
+# latest sink with the late derate, and the skew from the earliest sink with
+# the early one
 
 set targets {
   core_clk {insertion 3.0 skew 0.6}

@@ -64,9 +64,14 @@ read_sdc $::env(L2P_SDC)
 set failures 0
 set figures {}
 
+set missed {}
+
 proc figure {name value limit passed} {
-  global failures figures corner
-  if {!$passed} { incr failures }
+  global failures figures corner missed
+  if {!$passed} {
+    incr failures
+    if {[string is double -strict $value]} { lappend missed $value }
+  }
   lappend figures [format "%-34s %-6s %10s %12s  %s" $name $corner $value $limit [expr {$passed ? "pass" : "FAIL"}]]
 }
 
@@ -84,12 +89,37 @@ proc begin_report {title} {
   puts ""
 }
 
+# A miss stays open, and the report passes, only where signoff/pending
+# lists it under the report's key (L2P_PENDING_KEY) with the missed figures.
+# A figure that could not be read always fails.
+proc pending_row {} {
+  if {![info exists ::env(L2P_PENDING_KEY)]} { return "" }
+  set path [file join [file dirname [info script]] .. .. signoff pending]
+  if {[info exists ::env(L2P_PENDING_FILE)]} { set path $::env(L2P_PENDING_FILE) }
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  foreach line [split $text \n] {
+    if {[lindex $line 0] eq $::env(L2P_PENDING_KEY)} { return $line }
+  }
+  return ""
+}
+
 proc finish {} {
-  global failures figures
+  global failures figures missed
   puts ""
   puts [format "%-34s %-6s %10s %12s  %s" figure corner value limit result]
   foreach line $figures { puts $line }
   if {$failures} {
+    set row [pending_row]
+    set listed [expr {$row ne "" && [llength $missed] == $failures}]
+    foreach value $missed {
+      if {[string first $value $row] < 0} { set listed 0 }
+    }
+    if {$listed} {
+      puts "REPORT OPEN: $failures figures miss their targets, listed in signoff/pending under $::env(L2P_PENDING_KEY)"
+      return
+    }
     puts "REPORT FAIL: $failures figures miss their targets or could not be read"
     exit 1
   }
