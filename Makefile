@@ -435,7 +435,9 @@ SIGNOFF_STEPS := final signoff-run scan-sim xcheck clock-report fill-skew wb-ske
   eco1 eco1-signoff-run eco1-scan-sim eco1-xcheck eco1-clock-report eco1-fill-skew eco1-wb-skew \
   eco1-utilization \
   eco2 eco2-signoff-run eco2-scan-sim eco2-xcheck eco2-clock-report eco2-fill-skew eco2-wb-skew \
-  eco2-utilization
+  eco2-utilization \
+  eco3 eco3-signoff-run eco3-scan-sim eco3-xcheck eco3-clock-report eco3-fill-skew eco3-wb-skew \
+  eco3-utilization
 
 .PHONY: signoff-run
 signoff-run: $(BUILD)/final/l2p_top.gds
@@ -457,45 +459,42 @@ signoff:
 	grep -h "SIGNOFF" build/signoff/make_signoff-run.log | tail -n 1; \
 	grep -h "SIGNOFF" build/signoff/make_eco1-signoff-run.log | tail -n 1; \
 	grep -h "SIGNOFF" build/signoff/make_eco2-signoff-run.log | tail -n 1; \
+	grep -h "SIGNOFF" build/signoff/make_eco3-signoff-run.log | tail -n 1; \
 	exit $$status
 
-# ECO 1 on release 1.0's database (flow/eco1.mk): the whole sign-off run
-# of its own configuration, and the own checks on its final database and
-# on the patched RTL
-ECO1_SIGNOFF_DIR ?= build/signoff/l2p_eco1
-ECO1_CHECKS      := build/checks/eco1
-ECO1_RTL_FILES    = $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design_eco1.json'))['files']))")
+# ECO levels: the whole sign-off run of each ECO's own configuration, and
+# the own checks on its final database and on its RTL
+# eco_level NAME, SOURCE, RTL_FILES: signoff/l2p_NAME.toml, the final
+# database under build/NAME/, and the patched copy that SOURCE-source makes
+define eco_level
+.PHONY: $(1)-signoff-run $(1)-scan-sim $(1)-xcheck $(1)-clock-report $(1)-fill-skew $(1)-wb-skew $(1)-utilization
+$(1)-signoff-run: build/$(1)/final/l2p_top.gds
+	signoff run signoff/l2p_$(1).toml -j $$(SIGNOFF_JOBS) --out build/signoff/l2p_$(1)
 
-.PHONY: eco1-signoff-run eco1-scan-sim eco1-xcheck eco1-clock-report eco1-fill-skew eco1-wb-skew eco1-utilization
-eco1-signoff-run: build/eco1/final/l2p_top.gds
-	signoff run signoff/l2p_eco1.toml -j $(SIGNOFF_JOBS) --out $(ECO1_SIGNOFF_DIR)
+$(1)-xcheck: $(2)-source
+	$$(MAKE) --no-print-directory xcheck XCHECK=build/$(1)/xcheck RTL_FILES="$$($(3))"
 
-eco1-xcheck: eco1-source
-	$(MAKE) --no-print-directory xcheck XCHECK=build/eco1/xcheck RTL_FILES="$(ECO1_RTL_FILES)"
+$(1)-scan-sim $(1)-clock-report $(1)-fill-skew $(1)-wb-skew $(1)-utilization: build/$(1)/final/l2p_top.gds
+	$$(MAKE) --no-print-directory $$(patsubst $(1)-%,%,$$@) CHECK_STAGE=final PENDING_KEY=$$@ \
+	  CHECK_DB=build/$(1)/final/l2p_top.odb CHECK_DIR=build/checks/$(1) \
+	  CHECK_RUN="build/$(1), commit $$(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)"
+endef
 
-eco1-scan-sim eco1-clock-report eco1-fill-skew eco1-wb-skew eco1-utilization: build/eco1/final/l2p_top.gds
-	$(MAKE) --no-print-directory $(patsubst eco1-%,%,$@) CHECK_STAGE=final PENDING_KEY=$@ \
-	  CHECK_DB=build/eco1/final/l2p_top.odb CHECK_DIR=$(ECO1_CHECKS) \
-	  CHECK_RUN="build/eco1, commit $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)"
-
-# ECO 2 on release 1.1's database (flow/eco2.mk): the whole sign-off run
-# of its own configuration, and the own checks on its final database. Its
-# RTL is release 1.1's, so its four-state check runs on the patched copy
-# of ECO 1 in a folder of its own.
-ECO2_SIGNOFF_DIR ?= build/signoff/l2p_eco2
+ECO1_SIGNOFF_DIR := build/signoff/l2p_eco1
+ECO2_SIGNOFF_DIR := build/signoff/l2p_eco2
 ECO2_CHECKS      := build/checks/eco2
+ECO1_RTL_FILES    = $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design_eco1.json'))['files']))")
+ECO3_RTL_FILES    = $(shell python3 -c "import json; print(' '.join(json.load(open('eco/design_eco3.json'))['files']))")
 
-.PHONY: eco2-signoff-run eco2-scan-sim eco2-xcheck eco2-clock-report eco2-fill-skew eco2-wb-skew eco2-utilization
-eco2-signoff-run: build/eco2/final/l2p_top.gds
-	signoff run signoff/l2p_eco2.toml -j $(SIGNOFF_JOBS) --out $(ECO2_SIGNOFF_DIR)
+# ECO 1 on release 1.0's database (flow/eco1.mk)
+$(eval $(call eco_level,eco1,eco1,ECO1_RTL_FILES))
 
-eco2-xcheck: eco1-source
-	$(MAKE) --no-print-directory xcheck XCHECK=build/eco2/xcheck RTL_FILES="$(ECO1_RTL_FILES)"
+# ECO 2 on release 1.1's database (flow/eco2.mk). Its RTL is release 1.1's,
+# so its four-state check runs on the patched copy of ECO 1.
+$(eval $(call eco_level,eco2,eco1,ECO1_RTL_FILES))
 
-eco2-scan-sim eco2-clock-report eco2-fill-skew eco2-wb-skew eco2-utilization: build/eco2/final/l2p_top.gds
-	$(MAKE) --no-print-directory $(patsubst eco2-%,%,$@) CHECK_STAGE=final PENDING_KEY=$@ \
-	  CHECK_DB=build/eco2/final/l2p_top.odb CHECK_DIR=$(ECO2_CHECKS) \
-	  CHECK_RUN="build/eco2, commit $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)"
+# ECO 3 on release 1.2's database (flow/eco3.mk)
+$(eval $(call eco_level,eco3,eco3,ECO3_RTL_FILES))
 
 # Protocol models, outside CI
 .PHONY: model
@@ -523,3 +522,6 @@ include flow/eco1.mk
 
 # ECO 2, release 1.2
 include flow/eco2.mk
+
+# ECO 3, release 1.3
+include flow/eco3.mk

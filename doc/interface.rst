@@ -673,9 +673,9 @@ below gives what each reset alone does at the ports.
      - wb_valid goes to 0 within three wb_ref_clk edges of the fall,
        abandoning the frame in progress, and stays 0 during the reset. Every
        frame that was not sent whole is written again from its segment's
-       intact slot and sent whole after the release. A frame that was
-       complete at the pins shortly before the fall can be sent once more,
-       with the same content. Requests to the segments concerned keep
+       intact slot and sent whole after the release. A frame whose trailer
+       was captured at the pins within three wb_ref_clk cycles before the
+       fall can be sent once more, with the same content. Requests to the segments concerned keep
        waiting, and the command and dispatcher ports keep working.
        wb_clk_out keeps running.
    * - all together

@@ -577,6 +577,13 @@ complete frame, so a sample that mixes old and new bits is safe.
   follow the synchronized read pointer while the core copy of the reset is
   asserted and for four core_clk cycles after it.
 
+The write-back read pointer counts a word three wb_ref_clk edges after the
+edge that loads it into the output registers. The PHY captures the word
+half a cycle after that load, and a wb_rst_n that falls before the capture
+reaches the write-back domain by the third edge, so it clears the count
+first. The core side therefore never ends an eviction job whose trailer the
+PHY discards, and the frame is written again after the release.
+
 
 9 Resets
 ========

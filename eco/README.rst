@@ -134,3 +134,58 @@ routed layout where timing needs them, repairs antennas and places the
 fill. Every cell keeps its origin and orientation; a cell grows only where
 the larger cell fits in place, and no cell is removed.
 signoff/l2p_eco2.toml judges the result against ECO 1's final layout.
+
+
+5 ECO 3: write-back reset at a frame's trailer
+==============================================
+
+ECO 3 mends a lost write-back frame. The write-back read pointer, which
+ends each eviction job on the core side, counted a word at the edge that
+loaded it into the output registers, half a cycle before the PHY captures
+it. A wb_rst_n that fell in that half cycle after the trailer's launch
+reached the core side after the pointer, so the job ended while the PHY
+discarded the frame, and the segment's updates were lost. The read pointer
+now counts each word three wb_ref_clk edges after its launch, by which time
+such a reset has cleared it (design specification, section 8.3).
+
+l2p_eco3.patch applies to the copy that ECO 1's patch made, and changes:
+
+=================== ========================================================
+File                Change
+=================== ========================================================
+l2p_wb_engine.sv    three flops that delay the word count, sent_delay
+l2p_tb_env.sv       a sweep of wb_rst_n falls from 0.5 ns before a trailer's
+                    launch to 0.5 ns after its capture, in the wb_reset run
+l2p_tb.sv           the launch time of each beat, and the sweep's failures
+l2p_ref_model.sv    the end time of each frame received whole
+=================== ========================================================
+
+The sweep falls wb_rst_n at twelve offsets from the launch of a victim's
+trailer, each at the minimum length, and checks that the victim's frame
+reaches the PHY whole after the release, that neither the missing segment
+nor the victim is fetched before it, and that a lookup of the victim reads
+its update. make eco3-bench-selftest runs it on release 1.2's write-back
+engine, where it fails.
+
+The stage's netlist is release 1.1's synthesis with an edit, not a new
+synthesis: flow/eco3/edit_list.py adds the three flops, each with a copy of
+the logic between read_taken and wb_valid's D pin, which holds the reset
+term, and moves every pin through which read_taken reaches sent_binary and
+read_gray to sent_delay[2], copying the cells that also feed wb_valid. A
+synthesis of the patched RTL differs from release 1.1's in cells all over
+the block, which sign-off's equivalence check would have to match against
+the layout; the edited netlist differs only where the function does, and
+make eco3-netlist-check proves it equal to that synthesis register by
+register.
+
+The layout steps (flow/eco3.mk, flow/eco3/) make the same edit on ECO 2's
+final database, from an edit list of its own netlist, since the layout
+names its cells after release 1.0's synthesis. The new flops are scan twins
+on a wb_ref_clk leaf net with room, follow read_taken in the write-back
+domain's chain, and are placed in free sites with every other cell locked.
+The changed nets are routed. The clock step then grows, in place, the
+core_clk leaf inverters of the latest sinks until the latest meets the
+insertion target with the constraints' late derate, routes their nets
+again, and the layout is timed at both corners before antennas are
+repaired and the fill is placed. signoff/l2p_eco3.toml judges the result
+against ECO 2's final layout.

@@ -26,6 +26,8 @@ chain() {
 
 declare -A commands=(
   [function]="make signoff-function"
+  [eco3-function]="make eco3-function"
+  [eco3-bench-selftest]="make eco3-bench-selftest"
   [xcheck]="make xcheck"
   [xcheck-selftest]="make xcheck-selftest"
   [queue-bound]="make queue-bound"
@@ -44,9 +46,9 @@ declare -A commands=(
   [clock-reports-selftest]="make clock-reports-selftest"
 )
 
-# Function checks on the sources, beside the layout at full size through
-# detailed routing, fill and the GDS
-chain function xcheck xcheck-selftest queue-bound queue-bound-selftest &
+# Function checks on the sources and on ECO 3's patched copy, beside the
+# layout at full size through detailed routing, fill and the GDS
+chain function xcheck xcheck-selftest queue-bound queue-bound-selftest eco3-function eco3-bench-selftest &
 chain layout &
 wait
 
@@ -64,7 +66,7 @@ wait
 # Results in the order of the list above
 passed=0
 failed=0
-for name in function xcheck xcheck-selftest queue-bound queue-bound-selftest layout \
+for name in function xcheck xcheck-selftest queue-bound queue-bound-selftest eco3-function eco3-bench-selftest layout \
             layout-signoff eco-selftest early floorplan floorplan-bad \
             scan-sim scan-sim-selftest equivalence equivalence-selftest clock-reports clock-reports-selftest; do
   echo "=== $name: ${commands[$name]}"
