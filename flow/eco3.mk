@@ -191,19 +191,20 @@ eco3: eco3-netlist-check eco3-final eco3-equivalence eco3-except-check
 # ----------------------------------------------------------------------------
 # Exceptions of the frozen layout
 # ----------------------------------------------------------------------------
-# The new flops join leaf nets of the clock trees, and the cells that the
-# edit left without loads are removed; eco3-except writes both into the
-# sign-off configuration, and eco3-except-check fails while they differ
+# The cells that the edit left without loads are removed; eco3-except
+# writes them into the sign-off configuration, and eco3-except-check fails
+# while they differ. The clock trees are not kept, so the new flops on their
+# leaf nets need no exception.
 ECO3_CONFIG := signoff/l2p_eco3.toml
 
 .PHONY: eco3-except eco3-except-check
 eco3-except: $(ECO3_LAYOUT)/6_fill.odb
-	python3 flow/eco3/frozen_except.py --config $(ECO3_CONFIG) --edits $(ECO3_LAYOUT)/edits.txt \
+	python3 flow/eco3/frozen_except.py --config $(ECO3_CONFIG) \
 	  --removed $(ECO3_LAYOUT)/1_edit.removed
 	signoff validate $(ECO3_CONFIG)
 
 eco3-except-check: $(ECO3_LAYOUT)/6_fill.odb
-	python3 flow/eco3/frozen_except.py --check --config $(ECO3_CONFIG) --edits $(ECO3_LAYOUT)/edits.txt \
+	python3 flow/eco3/frozen_except.py --check --config $(ECO3_CONFIG) \
 	  --removed $(ECO3_LAYOUT)/1_edit.removed
 
 # ----------------------------------------------------------------------------
@@ -265,3 +266,9 @@ eco3-bench-selftest: $(ECO3)/files.f
 	grep -x "$(CURDIR)/rtl/l2p_wb_engine.sv" $(ECO3_BENCH_SELFTEST)/files.f
 	! $(call simulate,$(ECO3_BENCH_SELFTEST)/files.f,l2p_tb,+test=wb_reset,$(ECO3_BENCH_SELFTEST)/wb_reset.log)
 	grep "never sent whole\|sweep around the trailer failed" $(ECO3_BENCH_SELFTEST)/wb_reset.log
+
+# The cells that ECO 3 added or resized, over release 1.2's placement
+.PHONY: eco3-changes-picture
+eco3-changes-picture: $(ECO3)/final/l2p_top.def
+	mkdir -p $(ECO3)/changes
+	$(call eco_picture,$(ECO2)/final/l2p_top.def,$<,$(ECO3)/changes/l2p_eco3_changes.png)

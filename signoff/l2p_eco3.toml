@@ -46,14 +46,7 @@ sdc  = ["constraints/l2p_shift.sdc"]
 start = "build/eco2/final/l2p_top.def"
 keep  = ["pins", "pin_order", "outline", "placement"]
 # ECO 3 exceptions, written by make eco3-except
-# Cells of release 1.2 that the edit leaves without loads are removed,
-# and the three new flops are new sinks on leaf nets of the wb_ref_clk tree.
-except = [
-  "u_wb_engine.sent_delay[0]$_DFF_P_",
-  "u_wb_engine.sent_delay[1]$_DFF_P_",
-  "u_wb_engine.sent_delay[2]$_DFF_P_",
-]
-reason = "release buffers left without loads are removed, and the new flops join the clock tree"
+# The edit leaves no cell of release 1.2 without loads, so none is removed.
 # End of the ECO 3 exceptions
 
 # Power within release 1.2's goal, and no cell of release 1.2 moves
