@@ -47,3 +47,19 @@ l2p_eco2,setup_slack_ns,0.010678
 l2p_eco2,synth_cells,107185
 l2p_eco2,timed_endpoints,55970
 l2p_eco2,wire_length_um,1.27687e+07
+l2p_eco3,bench_hit_latency_cycles,6
+l2p_eco3,bench_hit_lookups_per_kcycle,4000
+l2p_eco3,cell_area_um2,2.24785e+06
+l2p_eco3,core_area_um2,5.91591e+06
+l2p_eco3,die_area_um2,6.23161e+06
+l2p_eco3,excepted_endpoints,218
+l2p_eco3,exceptions,16
+l2p_eco3,hold_slack_ns,0.060762
+l2p_eco3,max_delays_ns,7.692
+l2p_eco3,multicycles,-1
+l2p_eco3,period_ns,7.692
+l2p_eco3,power_mw,117.967
+l2p_eco3,setup_slack_ns,0.010675
+l2p_eco3,synth_cells,107196
+l2p_eco3,timed_endpoints,55982
+l2p_eco3,wire_length_um,1.27699e+07
