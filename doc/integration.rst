@@ -496,3 +496,27 @@ write-back margin (1.1: 0.434 ns late). Core_clk's insertion delay in the
 slow model is 2.334 to 2.872 ns (1.1: 2.320 to 2.843 ns); fill_clk's and
 wb_ref_clk's are within 0.02 ns of release 1.1's
 (runs/15_handoff_excerpt.txt).
+
+
+10 Release 1.3
+==============
+
+Release 1.3 mends a loss of updates at the write-back port. In release 1.2
+a wb_rst_n that fell in the half cycle between the launch of a frame's
+trailer and its capture by the PHY could end the eviction job on the core
+side while the PHY discarded the frame, so the segment was fetched again
+from flash without its updates. In release 1.3 every frame that the PHY
+has not received whole when wb_rst_n falls is written again after the
+release (interface specification, section 11.1), as the obligations of
+section 4.2 assume. A frame whose trailer the PHY captured within three
+wb_ref_clk cycles before the fall can be sent once more, with the same
+content. Ports, pins, outline, port timing and the registers do not
+change. An eviction job ends, and its slot is freed, three wb_ref_clk
+cycles (30 ns) later after its frame leaves the port than in release 1.2.
+
+The layout ECO adds 16 cells and moves none, and six leaf inverters of
+the core_clk tree are one size larger (ECO 3 in eco/README.rst). Core_clk's
+latest register is clocked at 2.996 ns with the constraints' late derate
+(release 1.2: 3.038 ns), and the spread of its sinks, with the early and
+late derates, is 0.742 ns (0.784 ns), which misses the skew target of
+0.6 ns (signoff/pending).

@@ -275,3 +275,146 @@ sign-off, not a failure).
 
 Release 1.2 is commit a6f2804, tagged l2p-1.2; the commits after it add
 records and documents only.
+
+
+Targets and results of release 1.2
+----------------------------------
+
+The table that the README gave for release 1.2 until release 1.3. Its
+core_clk row was read without the constraints' derates; with them the
+clock report reads 3.038 ns of insertion delay and 0.784 ns of skew on
+the same database, both over their targets (runs/16_eco3_write_back_reset.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Run, commit
+     - State
+   * - Power on the workload (ECO 2's goal)
+     - <= 119.5 mW (5% below 1.1's 125.86)
+     - 117.94 mW: clock network 25.97, registers 58.48, SRAMs 13.29, combinational 20.21
+     - sign-off power, run 15, d5e11b6
+     - met
+   * - Cells moved by the ECO
+     - 0
+     - 0; 16,209 resized, 0 added, 0 removed, 38,410 nets routed again
+     - sign-off frozen and goals, run 15, d5e11b6
+     - met
+   * - Logic, pins, pin order, outline, placement of release 1.1
+     - unchanged
+     - 0 changes in each
+     - sign-off frozen, run 15, d5e11b6
+     - met
+   * - Hit throughput (conflict-free hits)
+     - >= 4,000 lookups / 1,000 cycles
+     - 4,000
+     - sign-off bench, run 15, d5e11b6
+     - met
+   * - Hit latency, west to east port register
+     - <= 8 cycles
+     - 6
+     - sign-off bench, run 15, d5e11b6
+     - met
+   * - Bench runs, time
+     - 12 runs, < 40 s
+     - 18 of 18 items; 38.5 s in the release run, 41.4 s in the clean clone's run, 44 s in the first two runs (with the stage's other jobs on the machine)
+     - sign-off bench, run 15
+     - open
+   * - Coverage of lines and branches
+     - >= 90%
+     - 99.9% / 99.7%
+     - sign-off coverage, run 15, d5e11b6
+     - met
+   * - Mutants caught
+     - >= 26 of 30
+     - 29 of 30
+     - sign-off mutants, run 15, d5e11b6
+     - met
+   * - Equivalence with the synthesized and the RT-level design
+     - proved
+     - equiv and rtl pass (rtl: 68 of 45,228 points on random runs, as in 1.1)
+     - sign-off, run 15, d5e11b6
+     - met
+   * - Synthesized cells
+     - about 105,000 planned, ceiling 210,000
+     - 107,185 (release 1.1's synthesis)
+     - sign-off size, run 15
+     - met
+   * - Die area (outline of the RTL freeze)
+     - <= 6,231,700 um2
+     - 6,231,615 um2 (3,500.16 x 1,780.38 um)
+     - sign-off goals, run 15, d5e11b6
+     - met
+   * - Starting utilization
+     - 62%
+     - 62.0% at synthesis (run 01); 73.5% after ECO 2 (75.0% in 1.1)
+     - runs 01, 15
+     - met
+   * - core_clk skew / insertion delay
+     - 0.6 / 3.0 ns
+     - 0.521 / 2.894 ns (own report, slow, extraction x1.12)
+     - run 15, d5e11b6
+     - met
+   * - fill_clk insertion delay
+     - 2.7 ns
+     - 0.984 ns (own report, slow)
+     - run 15, d5e11b6
+     - met
+   * - Fill lane skew, within / across lanes
+     - 0.5 / 0.8 ns
+     - 0.385 / 0.066 ns slow, 0.164 / 0.028 ns fast (own lane report)
+     - run 15, d5e11b6
+     - met
+   * - Write-back data-to-clock skew per lane
+     - within +-0.5 ns
+     - -0.233 to +0.029 ns slow, -0.108 to -0.009 ns fast (own lane report)
+     - run 15, d5e11b6
+     - met
+   * - Fill and write-back pins (PHY view)
+     - +-0.6 / +-0.5 ns
+     - 4.21 ns fill margin at least; 0.206 ns early and 0.362 ns late write-back margin at least
+     - make eco2-handoff, run 15, d5e11b6
+     - met
+   * - Setup and hold in func and shift, both corners, extracted
+     - >= 0 ns
+     - setup +0.011 ns (slow, func); hold +0.073 ns (func, fast), +0.060 ns (shift, fast)
+     - sign-off slack, run 15, d5e11b6
+     - met
+   * - Scan chains
+     - every flop in a chain
+     - 16 chains, shift simulation 0 mismatches, no flop outside a chain
+     - own scan-sim, run 15, d5e11b6
+     - met
+   * - Detailed routing violations
+     - 0
+     - 0 after each route of the stage and after fill
+     - run 15, d5e11b6
+     - met
+   * - Static IR drop per rail
+     - <= 3%
+     - 0.17% VDD, 0.13% VSS
+     - sign-off ir, run 15, d5e11b6
+     - met
+   * - DRC, LVS, antennas
+     - clean
+     - 0 DRC markers, LVS clean, no antenna violation
+     - sign-off, run 15, d5e11b6
+     - met
+   * - Record of sign-off's figures
+     - a row in runs/signoff.csv
+     - 16 figures written by the record run, which ended SIGNOFF PASS, 30 passed (runs/15_eco2_record_excerpt.txt)
+     - sign-off --record, run 15
+     - met
+   * - Release run of l2p_eco2
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 31 passed, the record's 18 figures among them (runs/15_eco2_release_excerpt.txt)
+     - sign-off --release, run 15, a6f2804
+     - met
+   * - ``make signoff`` on a clean checkout
+     - a pass on every line, SIGNOFF PASS at l2p, l2p_eco1 and l2p_eco2
+     - 24 of 24 lines pass; SIGNOFF PASS l2p (30 passed), l2p_eco1 (31) and l2p_eco2 (31); the same databases as the working checkout (runs/15_make_signoff_excerpt.txt)
+     - clean clone of a6f2804, run 15
+     - met

@@ -56,6 +56,8 @@ tB    (11)     global route                                       199
 15b   (15)     ECO 2 route        -1.117                  +0.083            0
 15c   (15)     ECO 2 settle       -0.063                  +0.078            0
 15    d5e11b6  GDS, SIGNOFF PASS  +0.011 (7)  0.00        +0.060            0       2,247,561
+16a   (16)     ECO 3 timing       +0.021                  +0.078            0
+16    8ec41f4  GDS, sign-off      +0.011 (7)  0.00        +0.061            0       2,247,847
 ====  =======  =================  ==========  ==========  ======  ========  ======  ===============
 
 (1) All of it in the write-back output window against wb_clk_out, which
@@ -116,6 +118,13 @@ database of commit d5e11b6 (power 117.94 mW; hold: shift mode at the fast
 corner), which failed only the record, for want of its row; the record
 run, the release run and the clean clone's run of a6f2804 then passed.
 
+(16) ECO 3 on run 15's database (runs/16_eco3_write_back_reset.rst). Row
+16a is the stage's own timing after its route and its clock step (hold:
+functional mode at the fast corner). Row 16 is sign-off's record run of
+signoff/l2p_eco3.toml on the database of commit 8ec41f4 (power 117.97 mW;
+hold: shift mode at the fast corner), which failed only frozen, on an
+exception list that commit 30d7abf corrects.
+
 runs/signoff.csv is written by the sign-off command's --record runs: of
-run 10 for l2p, of run 14 for l2p_eco1 and of run 15 for l2p_eco2. It
-holds the figures that later runs are compared with.
+run 10 for l2p, of run 14 for l2p_eco1, of run 15 for l2p_eco2 and of run
+16 for l2p_eco3. It holds the figures that later runs are compared with.
