@@ -473,8 +473,8 @@ the design, and the table gives what the model finds without it.
 
    * - Rule
      - Without it
-   * - A frame that starts after a core reset with no fetch outstanding is
-       discarded whole.
+   * - A frame whose first beat is read during a core reset or in the 8
+       core_clk cycles after it is discarded whole.
      - A frame begun just before core_rst_n has its first beat read after
        the reset and dropped alone, and the next fetch takes the rest of the
        frame as its own.
