@@ -520,3 +520,14 @@ latest register is clocked at 2.996 ns with the constraints' late derate
 (release 1.2: 3.038 ns), and the spread of its sinks, with the early and
 late derates, is 0.742 ns (0.784 ns), which misses the skew target of
 0.6 ns (signoff/pending).
+
+make eco3-handoff writes the views of section 7 for release 1.3 into
+build/eco3/handoff/. In run 16 (commit b70030c, on the layout of commit
+8ec41f4) every check passed: the models read back within 0.0024 ns of the
+block at both corners, the SPEF matched the flow's extraction on all
+165,191 nets, the netlists held 164,148 cells (344,463 with supplies and
+fill, as in the DEF), and the PHY view kept the margins of release 1.2 (at
+least 4.21 ns for fill, 0.206 ns early and 0.362 ns late for write-back).
+Core_clk's insertion delay in the slow model is 2.334 to 2.832 ns (1.2:
+2.334 to 2.872 ns); fill_clk's and wb_ref_clk's are within 0.01 ns of
+release 1.2's (runs/16_handoff_excerpt.txt).
