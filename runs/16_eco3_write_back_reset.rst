@@ -112,6 +112,11 @@ scan chains, shift simulation       pass             pass, 16 chains
 fill and write-back lane reports    pass             pass
 ==================================  ===============  ===============
 
+make eco3-paths reads the ten worst setup and hold endpoints of release
+1.2 and ECO 3 alike, each database extracted the same way: the same
+endpoints with the same slack, worst setup +0.021 ns and worst hold +0.078
+ns in both, so neither the edit nor the grown leaves touch a critical path.
+
 The skew of 0.742 ns misses the target of 0.6 ns, as every release did
 once the derates are counted (signoff/pending): the sinks spread 0.5 ns
 without them, with the SRAMs' clock pins earliest.
