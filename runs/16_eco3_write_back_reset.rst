@@ -120,3 +120,33 @@ ns in both, so neither the edit nor the grown leaves touch a critical path.
 The skew of 0.742 ns misses the target of 0.6 ns, as every release did
 once the derates are counted (signoff/pending): the sinks spread 0.5 ns
 without them, with the SRAMs' clock pins earliest.
+
+5 Sign-off
+----------
+
+Sign-off's record run of signoff/l2p_eco3.toml (runs/16_eco3_record_excerpt.txt)
+passed 29 checks and failed frozen: the three new flops stood in its
+exception list, which with the clock trees out of the keep list name no
+change. Commit 30d7abf takes them out, and frozen alone then passed on
+the same database.
+
+``make signoff`` then ran on a clone of the project, made at commit
+a8815c6 with an empty build folder, in which make had built releases 1.0
+to 1.2 from the committed files with run 15's hashes, fast-forwarded to
+commit b70030c (runs/16_make_signoff_excerpt.txt, 115 min 43 s):
+
+=====================  ===================================================
+Level                  Result
+=====================  ===================================================
+l2p                    SIGNOFF PASS, 30 passed; own scripts pass, clock
+                       report open (3.007 ns, 0.772 ns)
+l2p_eco1               SIGNOFF PASS, 31 passed; clock report open (3.007
+                       ns, 0.767 ns)
+l2p_eco2               SIGNOFF PASS, 31 passed; clock report open (3.038
+                       ns, 0.784 ns)
+l2p_eco3               SIGNOFF PASS, 31 passed, record within its row; clock
+                       report open (skew 0.742 ns)
+=====================  ===================================================
+
+ECO 3's stage in the clone gave the working checkout's database, DEF and
+edited netlist, byte for byte; the GDS differs in its header.

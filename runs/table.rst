@@ -57,7 +57,7 @@ tB    (11)     global route                                       199
 15c   (15)     ECO 2 settle       -0.063                  +0.078            0
 15    d5e11b6  GDS, SIGNOFF PASS  +0.011 (7)  0.00        +0.060            0       2,247,561
 16a   (16)     ECO 3 timing       +0.021                  +0.078            0
-16    8ec41f4  GDS, sign-off      +0.011 (7)  0.00        +0.061            0       2,247,847
+16    b70030c  GDS, SIGNOFF PASS  +0.011 (7)  0.00        +0.061            0       2,247,847
 ====  =======  =================  ==========  ==========  ======  ========  ======  ===============
 
 (1) All of it in the write-back output window against wb_clk_out, which
@@ -123,7 +123,8 @@ run, the release run and the clean clone's run of a6f2804 then passed.
 functional mode at the fast corner). Row 16 is sign-off's record run of
 signoff/l2p_eco3.toml on the database of commit 8ec41f4 (power 117.97 mW;
 hold: shift mode at the fast corner), which failed only frozen, on an
-exception list that commit 30d7abf corrects.
+exception list that commit 30d7abf corrects; make signoff on a clone at
+b70030c then passed every level on the same database.
 
 runs/signoff.csv is written by the sign-off command's --record runs: of
 run 10 for l2p, of run 14 for l2p_eco1, of run 15 for l2p_eco2 and of run

@@ -10,14 +10,16 @@ source-synchronous port. It is one flat block, l2p_top, in IHP SG13G2 at
 
 ![Routed l2p (release 1.0, whose placement the ECOs keep): strips S1 and S4 on the core edges, S2 and S3 back to back in the middle, the fill and write-back rings at the east corners](doc/images/l2p_routed.png)
 
-**Release 1.3 (write-back reset ECO 3): not signed off.** ECO 3 mends a
-write-back frame that a wb_rst_n falling just after its trailer's launch
-cut without its being sent again, and brings core_clk's latest sink within
-the insertion target with the constraints' derates. Sign-off's record run
-of l2p_eco3 passed 29 checks and failed frozen, on an exception list that
-commit 30d7abf corrects; frozen alone then passed. With the derates,
-core_clk's skew misses its target in every release (0.742 ns in 1.3,
-signoff/pending), so the clock report of each level is open.
+**Release 1.3 (write-back reset ECO 3): SIGNOFF PASS at every level, with
+core_clk's skew open.** ECO 3 mends a write-back frame that a wb_rst_n
+falling just after its trailer's launch cut without its being sent again,
+and brings core_clk's latest sink within the insertion target with the
+constraints' derates. `make signoff` on a clone of the project, built from
+the committed files and fast-forwarded to commit b70030c, ended SIGNOFF
+PASS at l2p, l2p_eco1, l2p_eco2 and l2p_eco3, with 28 of its 32 lines
+passing; the other four are the clock reports of the four levels, open
+because core_clk's skew with the derates misses 0.6 ns in every release
+(0.742 ns in 1.3, signoff/pending).
 
 ## Targets and results of release 1.3
 
@@ -54,7 +56,7 @@ from sign-off's record run (b70030c).
 | Static IR drop per rail | <= 3% | 0.17% VDD, 0.13% VSS | sign-off ir, run 16 | met |
 | DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, no antenna violation | sign-off, run 16 | met |
 | Record of sign-off's figures | a row in runs/signoff.csv | 16 figures written by the record run, which ended SIGNOFF FAIL on frozen alone (runs/16_eco3_record_excerpt.txt) | sign-off --record, run 16, 8ec41f4 | met |
-| `make signoff` on a clean checkout | a pass on every line, SIGNOFF PASS at every level | not run on the commits of release 1.3; the clock report of every level is open by signoff/pending | | open |
+| `make signoff` on a clean checkout | a pass on every line, SIGNOFF PASS at every level | SIGNOFF PASS l2p (30 passed), l2p_eco1 (31), l2p_eco2 (31), l2p_eco3 (31, the record's 18 figures among them); 28 of 32 lines pass, the 4 clock reports open (signoff/pending); ECO 3's database, DEF and netlist equal to the working checkout's (runs/16_make_signoff_excerpt.txt) | clone built from a8815c6, fast-forwarded to b70030c, run 16 | open (skew) |
 | Release run of l2p_eco3 | SIGNOFF PASS | not run | | open |
 
 Not run at sign-off: the kit's extra DRC rules, which the configurations
@@ -106,8 +108,9 @@ Open in release 1.3:
   in two or three of its twelve falls only, as the clocks drift; another
   change earlier in the wb_reset run moves those phases;
 - the record run failed frozen, on an exception list corrected since; the
-  release run and a clean clone's `make signoff` have not run on the
-  commits of release 1.3;
+  clean run of `make signoff` passed it. Its clone was built from empty
+  at a8815c6 in the same session and fast-forwarded to b70030c, so the
+  stages of releases 1.0 to 1.2 were not built a second time there;
 - from release 1.2: the setup margin is small (+0.011 ns at sign-off); the
   rerouted nets of ECO 2 carry more capacitance than the release's; the
   power in scan shift is an estimate by the layout timer (integration
