@@ -150,3 +150,9 @@ l2p_eco3               SIGNOFF PASS, 31 passed, record within its row; clock
 
 ECO 3's stage in the clone gave the working checkout's database, DEF and
 edited netlist, byte for byte; the GDS differs in its header.
+
+``signoff run signoff/l2p_eco3.toml --release`` at commit 344ba14, on the
+working checkout's database, ended SIGNOFF PASS with 31 checks passed
+(runs/16_eco3_release_excerpt.txt), with the rows of the project's clock
+reports in signoff/pending; the open skew stands there and in the README,
+not in sign-off's verdict, since sign-off does not measure it.

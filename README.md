@@ -19,7 +19,9 @@ the committed files and fast-forwarded to commit b70030c, ended SIGNOFF
 PASS at l2p, l2p_eco1, l2p_eco2 and l2p_eco3, with 28 of its 32 lines
 passing; the other four are the clock reports of the four levels, open
 because core_clk's skew with the derates misses 0.6 ns in every release
-(0.742 ns in 1.3, signoff/pending).
+(0.742 ns in 1.3, signoff/pending). `signoff run signoff/l2p_eco3.toml
+--release` on the same database ended SIGNOFF PASS (commit 344ba14, tag
+l2p-1.3).
 
 ## Targets and results of release 1.3
 
@@ -57,7 +59,7 @@ from sign-off's record run (b70030c).
 | DRC, LVS, antennas | clean | 0 DRC markers, LVS clean, no antenna violation | sign-off, run 16 | met |
 | Record of sign-off's figures | a row in runs/signoff.csv | 16 figures written by the record run, which ended SIGNOFF FAIL on frozen alone (runs/16_eco3_record_excerpt.txt) | sign-off --record, run 16, 8ec41f4 | met |
 | `make signoff` on a clean checkout | a pass on every line, SIGNOFF PASS at every level | SIGNOFF PASS l2p (30 passed), l2p_eco1 (31), l2p_eco2 (31), l2p_eco3 (31, the record's 18 figures among them); 28 of 32 lines pass, the 4 clock reports open (signoff/pending); ECO 3's database, DEF and netlist equal to the working checkout's (runs/16_make_signoff_excerpt.txt) | clone built from a8815c6, fast-forwarded to b70030c, run 16 | open (skew) |
-| Release run of l2p_eco3 | SIGNOFF PASS | not run | | open |
+| Release run of l2p_eco3 | SIGNOFF PASS | SIGNOFF PASS, 31 passed, the record's 18 figures among them (runs/16_eco3_release_excerpt.txt) | sign-off --release, run 16, 344ba14 | met |
 
 Not run at sign-off: the kit's extra DRC rules, which the configurations
 leave out since they take the deck past an hour at this size (they ran once
@@ -78,7 +80,7 @@ SRAM model.
 - **1.2**, commit a6f2804, tag l2p-1.2: the same function with 6.3% less
   power, by ECO 2 on 1.1's routed database (design specification,
   section 15; runs/15_eco2_power_recovery.rst, which keeps its table).
-- **1.3** (not signed off): ECO 3 on 1.2's routed database. A wb_rst_n
+- **1.3**, commit 344ba14, tag l2p-1.3: ECO 3 on 1.2's routed database. A wb_rst_n
   that falls before the PHY captures a frame's trailer now always has
   the frame written again (integration notes, section 10), and six
   core_clk leaf inverters are one size larger. 16 cells are added, 6
