@@ -169,8 +169,10 @@ f9d82f4 with an empty HOME, `.ci/run` passed 17 steps and failed none in
 20 min 38 s on 8 layout threads (before: 34 min 10 s on 98f8ff3, with the
 steps one after the other); on a clean clone of 441979d (run 13), 17
 passed and none failed in 24 min 8 s, with ECO trials running beside it.
-Since commit 8ec41f4 CI has 19 steps: ECO 3's bench and its self-test run
-in the function chain, and were run alone here, not as part of `.ci/run`.
+Since commit 8ec41f4 CI has 19 steps, ECO 3's bench and its self-test in
+the function chain; on a clean clone of 3716f67 with an empty HOME,
+`.ci/run` passed all 19 in 20 min 59 s, the clock report of release 1.0
+open by signoff/pending.
 `make handoff` and the ECOs' hand-off targets are not part of CI; they ran on the
 release build and on the ECOs' databases. The ECO stages run outside CI;
 its cone search (`make eco1-cone-search`, not part of the stage) needs the
