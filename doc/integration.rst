@@ -508,11 +508,12 @@ side while the PHY discarded the frame, so the segment was fetched again
 from flash without its updates. In release 1.3 every frame that the PHY
 has not received whole when wb_rst_n falls is written again after the
 release (interface specification, section 11.1), as the obligations of
-section 4.2 assume. A frame whose trailer the PHY captured within three
-wb_ref_clk cycles before the fall can be sent once more, with the same
-content. Ports, pins, outline, port timing and the registers do not
-change. An eviction job ends, and its slot is freed, three wb_ref_clk
-cycles (30 ns) later after its frame leaves the port than in release 1.2.
+section 4.2 assume. A frame whose trailer the PHY captured less than
+40.4 ns (25 ns and two core_clk cycles) before the fall can be sent once
+more, with the same content. Ports, pins, outline, port timing and the
+registers do not change. An eviction job ends, and its slot is freed,
+three wb_ref_clk cycles (30 ns) later after its frame leaves the port than
+in release 1.2.
 
 The layout ECO adds 16 cells and moves none, and six leaf inverters of
 the core_clk tree are one size larger (ECO 3 in eco/README.rst). Core_clk's

@@ -674,10 +674,10 @@ below gives what each reset alone does at the ports.
        abandoning the frame in progress, and stays 0 during the reset. Every
        frame that was not sent whole is written again from its segment's
        intact slot and sent whole after the release. A frame whose trailer
-       was captured at the pins within three wb_ref_clk cycles before the
-       fall can be sent once more, with the same content. Requests to the segments concerned keep
-       waiting, and the command and dispatcher ports keep working.
-       wb_clk_out keeps running.
+       was captured at the pins less than 40.4 ns (25 ns and two core_clk
+       cycles) before the fall can be sent once more, with the same
+       content. Requests to the segments concerned keep waiting, and the
+       command and dispatcher ports keep working. wb_clk_out keeps running.
    * - all together
      - The outcome is that of core_rst_n, except that no fill frame is
        under way after the reset and the frames that were in the write-back
